@@ -274,10 +274,10 @@ BROKEN_DB   = $(abspath $(BUILD))/doorway_pa/broken_chains.odb
 check-chains: gpl
 	openroad -python -exit flow/check_chains.py --db $(CHAINS_DB)
 
-# The check must reject an unbalanced chain and one that ends on a
-# synchronizer's first stage
+# The check must reject an unbalanced chain, a chain that ends on a
+# synchronizer's first stage, and a scan enable off the scan_en pad
 check-chains-fails: gpl
-	$(foreach case,unbalance_chains end_on_first_stage, \
+	$(foreach case,unbalance_chains end_on_first_stage stray_scan_enable, \
 	  STITCHED_DB=$(PLACED_DB) CHAIN_MAP=$(CHAIN_MAP) BROKEN_DB=$(BROKEN_DB) \
 	    openroad -exit -no_splash tests/cases/scan/$(case).tcl && \
 	  ! openroad -python -exit flow/check_chains.py --db $(BROKEN_DB) &&) true

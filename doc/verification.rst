@@ -208,8 +208,8 @@ on ``scan_en``. It is also run on a database with a rotated macro and on
 settings with signals on TopMetal1, and must fail on both. CI also traces
 the ten scan chains on the stitched global placement with
 ``flow/check_chains.py`` (section 4), and runs it on an unbalanced chain
-and on a chain that ends on a synchronizer's first stage, where it must
-fail.
+on a chain that ends on a synchronizer's first stage, and on a register
+whose scan enable is taken off ``scan_en``, where it must fail.
 
 4 Own checks of the final netlist and layout
 ===========================================
@@ -241,10 +241,14 @@ runs them all after the sign-off command.
      - Ten chains run from ``pix_data[k]`` to ``res_data[k]``, every scan
        flop lies on exactly one, no chain is more than five flops longer
        than the shortest, each chain holds exactly one lockup latch where
-       it passes from ``pix_clk`` to ``clk`` registers, and no chain or
-       domain segment ends on a synchronizer's first stage.
-     - eight registers moved from chain 0 to chain 1, and chain 0 ending
-       on a first stage
+       it passes from ``pix_clk`` to ``clk`` registers, no chain or
+       domain segment ends on a synchronizer's first stage, and every
+       ``SCE`` pin lies on the ``scan_en`` pad's net or its buffers. The
+       last item is the proof behind the false hold paths into the
+       results registers' ``SCD`` pins in ``func.sdc``, since with
+       ``scan_en`` at 0 no scan flop selects ``SCD``.
+     - eight registers moved from chain 0 to chain 1, chain 0 ending on a
+       first stage, and a register whose ``SCE`` is taken off ``scan_en``
    * - ``utilization``
      - Standard cells (fill, taps and the pad ring left out) and macros
        over the core area lie within one point of 53%. It also prints the

@@ -18,6 +18,7 @@ FIRST_STAGE   = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
 REGISTER      = re.compile(r"^sg13g2_(s?dfrbpq?|sdfbbp|dllrq)_\d$")
 REPEATER      = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
 SCAN_IN_PAD   = "u_pad_pix_data%d"
+SCAN_EN_PAD   = "u_pad_scan_en"
 SCAN_OUT_MUX  = "u_core.u_scan_out\\[%d\\].u_cell"
 
 
@@ -92,6 +93,27 @@ def first_stage(inst, domains):
     if not REGISTER.match(other.getMaster().getName()):
         return False
     return domains.of(other)[0] != domains.of(inst)[0]
+
+
+def scan_enable_nets(block):
+    """Nets that carry scan_en from its pad, through buffers and delay cells."""
+    pad = block.findInst(SCAN_EN_PAD)
+    if pad is None or pad.findITerm("p2c").getNet() is None:
+        return set()
+    nets = set()
+    pending = [pad.findITerm("p2c").getNet()]
+    while pending:
+        net = pending.pop()
+        if net.getName() in nets:
+            continue
+        nets.add(net.getName())
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    pending.append(output)
+    return nets
 
 
 def next_cell(net, mux):
@@ -222,6 +244,15 @@ def main():
             plain.append(inst.getName())
     report.item("scan flops", not plain,
                 "%d scan flops, %d other registers outside the TAP" % (len(scan_flops), len(plain)))
+    # Every scan enable on the scan_en pad: the functional mode then never
+    # selects SCD, which the false hold paths into SCD in func.sdc rely on
+    enables = scan_enable_nets(block)
+    stray = [name for name in sorted(scan_flops)
+             if block.findInst(name).findITerm("SCE").getNet() is None
+             or block.findInst(name).findITerm("SCE").getNet().getName() not in enables]
+    report.item("scan enables", enables and not stray,
+                "%d of %d SCE pins off the scan_en pad's buffered net%s" % (
+                    len(stray), len(scan_flops), (", first " + stray[0]) if stray else ""))
     report.item("scan inputs", not open_inputs,
                 "%d of %d SCD pins open%s" % (len(open_inputs), len(scan_flops),
                                               (", first " + open_inputs[0]) if open_inputs else ""))
