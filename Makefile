@@ -90,7 +90,7 @@ layout-image: final
 
 .PHONY: gds views
 
-FINAL_GDS = $(abspath $(BUILD))/doorway_pa/doorway_pa.gds
+FINAL_GDS = $(abspath $(BUILD))/doorway_pa/$(FLOW_VARIANT_DIR)/doorway_pa.gds
 VIEWS_DIR = $(abspath $(BUILD))/views
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
@@ -115,6 +115,45 @@ views: gds
 	cp flow/constraints/*.sdc flow/constraints/common.tcl $(VIEWS_DIR)/sdc/
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/doorway_pa.spef
 	cp $(FINAL_GDS) $(VIEWS_DIR)/doorway_pa.gds
+
+# --------------------------------------------------------------------------
+# Timing ECO on the routed chip
+# --------------------------------------------------------------------------
+
+.PHONY: eco
+
+# Setup and hold repair of the functional mode at the slow corner on
+# extracted parasitics (eco_timing.tcl), one detailed route of every
+# signal net (eco_route.tcl), the flow's final report and GDS, seal ring
+# and fill. A round of capture-mode hold repair cleared the res_ready hold
+# misses but put 214 results record registers over setup in func, which
+# that session cannot see, so it is not run.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
+ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
+ECO_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_WORK=$(ECO_RESULTS) \
+              ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+
+eco: $(ECO_GDS)
+
+$(ECO_RESULTS)/eco_1_func.odb: $(FINAL_GDS) flow/eco_timing.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
+	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" \
+	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_MAKE) do-6_report do-gds
+
+$(ECO_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_finish.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py \
+	  -rd input=$< -rd output=$@
 
 check-floorplan: gpl
 	openroad -python -exit flow/check_floorplan.py \

@@ -109,7 +109,7 @@ TRANS_CLEARANCE = {"Metal": 1.0, "TopMetal": 4.9}
 # Run as klayout -n sg13g2 -zz with KLAYOUT_PATH at the kit's klayout
 # folder, or the kit's SG13_dev cell library is not loaded.
 input_path  = globals().get("input", "build/orfs/results/ihp-sg13g2/doorway_pa/base/6_final.gds")
-output_path = globals().get("output", "build/doorway_pa/doorway_pa.gds")
+output_path = globals().get("output", "build/doorway_pa/base/doorway_pa.gds")
 
 started = time.time()
 

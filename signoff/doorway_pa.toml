@@ -9,10 +9,15 @@ patience = 4
 # --------------------------------------------------------------------------
 # Flow results
 # --------------------------------------------------------------------------
+# base is the flow's database, eco the timing ECO on it (make eco),
+# judged with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/doorway_pa/base/1_2_yosys.v"
-odb   = "build/orfs/results/ihp-sg13g2/doorway_pa/base/6_final.odb"
-gds   = "build/doorway_pa/doorway_pa.gds"
+odb   = "build/orfs/results/ihp-sg13g2/doorway_pa/$variant/6_final.odb"
+gds   = "build/doorway_pa/$variant/doorway_pa.gds"
 
 # --------------------------------------------------------------------------
 # Macros
