@@ -115,3 +115,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted), density clean; see record
      - 1.17
      - r09_routed_sign_off.rst
+   * - r10 clean rebuild
+     - 6211484 (RTL of 00959af)
+     - GDS, whole sign-off
+     - -2.31 (197 endpoints)
+     - -118.4
+     - -0.06 fast func (7 endpoints); -0.81 slow shift and capture
+     - 0
+     - 0 counted (928 Pad.fR noted), density clean
+     - 1.17
+     - r10_clean_rebuild_sign_off.rst
+   * - r11 timing ECO (make eco)
+     - ad9de46 on the r10 database
+     - ECO GDS, partial sign-off
+     - -1.81 (80 endpoints)
+     - -46.0
+     - -0.04 slow func (6 endpoints); -0.79 slow shift and capture
+     - 0
+     - not run
+     - 1.18
+     - r11_timing_eco.rst

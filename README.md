@@ -14,40 +14,43 @@ chip is one flat level, `doorway_pa`, with its pad ring, built at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the routed database of run r09: seven 256x64 banks in the
+The picture is the routed database of run r10: seven 256x64 banks in the
 north, the labeler's macros south-centre and the histogram store
 south-east, registers coloured by unit among the fill cells, inside the
 pad ring.
 
 The design is **not signed off**. The table gives each target against the
 latest measured figure, with the run and the commit that produced it.
-Open items stand in `signoff/pending`. The r09 sign-off ran in a checkout
-of its own, so its lock check was not applicable; CI checks the lock.
+Open items stand in `signoff/pending`. Run r10 rebuilt the chip from an
+empty build folder at 6211484 and repeated r09's figures exactly. Run r11
+is the timing ECO (`make eco`) on the r10 database, judged by a partial
+sign-off of timing, electrical, clock, routing, antenna and placement
+items only. `make signoff` still judges the flow's database.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -2.31 ns, TNS -118.4 ns, 197 endpoints; worst in a bank lane's compare-select into its bank | r09, e8a82bc, sign-off | open |
-| Hold, all modes | closed at the fast and slow corners, 0.05 ns uncertainty | func -0.06 ns fast and -0.64 ns slow (chain hops into lane registers); shift and capture -0.81 ns slow from `res_ready` | r09, e8a82bc, sign-off | open |
-| Reset recovery | closed | -0.69 ns on the two results reset synchronizer stages | r09, e8a82bc, sign-off | open |
-| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`) | falling-edge camera registers 0.74 ns after the mean at the slow corner | r09, e8a82bc, sign-off | open |
-| Slew, capacitance | Liberty's limits; 10 pF board load | 21 pins over the slow slew limit; `spi_miso` and `tdo` pads 10.25 pF against tables ending at 10 pF | r09, e8a82bc, sign-off | open |
-| Crossings, constraints, exceptions | every crossing bounded and listed | pass | r09, e8a82bc, sign-off | met |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal5 or below (own check); sign-off counts the 45 bond-pad port pins on TopMetal2 | r09, e8a82bc | met by own check, sign-off item listed as a tool fault |
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -2.31 ns, TNS -118.4 ns, 197 endpoints; worst in a bank lane's compare-select into its bank. After `make eco`: -1.81 ns, TNS -46.0 ns, 80 endpoints | r10, 6211484, sign-off; r11, ad9de46, partial sign-off | open |
+| Hold, all modes | closed at the fast and slow corners, 0.05 ns uncertainty | func -0.06 ns fast and -0.64 ns slow (chain hops into lane registers); shift and capture -0.81 ns slow from `res_ready`. After `make eco`: func -0.04 ns slow, met at fast; shift and capture -0.79 ns | r10, 6211484, sign-off; r11, ad9de46, partial sign-off | open |
+| Reset recovery | closed | -0.69 ns on the two results reset synchronizer stages; met after `make eco` | r10, 6211484, sign-off; r11, ad9de46, partial sign-off | open |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`) | falling-edge camera registers 0.74 ns after the mean at the slow corner | r10, 6211484, sign-off | open |
+| Slew, capacitance | Liberty's limits; 10 pF board load | 21 pins over the slow slew limit (15 after `make eco`); `spi_miso` and `tdo` pads 10.25 pF against tables ending at 10 pF | r10, 6211484, sign-off; r11 | open |
+| Crossings, constraints, exceptions | every crossing bounded and listed | pass | r10, 6211484, sign-off | met |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal5 or below (own check); sign-off counts the 45 bond-pad port pins on TopMetal2 | r10, 6211484, own check | met by own check, sign-off item listed as a tool fault |
 | Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.5 M runs/s | bench throughput run, e8a82bc | met |
 | Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | bench merge run, e8a82bc | met |
-| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist | bench, r09 | met |
-| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs; gatesim 22 of 22 | r09, sign-off | met |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches; checked in CI | CI, 74c0a8a | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass | CI, 74c0a8a | met |
-| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | pass | r09, sign-off | met |
+| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist | bench, r10 own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs; gatesim 22 of 22 | r10, sign-off | met |
+| Coverage | 90% of lines and branches | 99.38% lines, 98.10% branches; checked in CI | r10, sign-off | met |
+| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%) | r10, sign-off | met |
+| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | pass | r10, sign-off | met |
 | Cells | about 31,000 (DIRECTIONS 12 to 18) | 40,406 at the first synthesis at 12, 46,107 logic cells after the timing fixes (no ABC buffers) | r01, r03 | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 53.51% (standard cells and macros over the core) | r09, own check | met |
-| Die | south edge sets the width, depth from 53% | 3523.00 x 2120.58 um; at exactly 53%: 3523.00 x 2133.97 um, 7,517,961 um2 | r09, own check | proposed for freeze |
-| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 822 to 823 flops, one lockup latch each; shift, capture and `rst_n`-pulse simulation of the final netlist passes | r09, own checks | met |
-| Static IR drop, workload | 1.6% at the workload's power (2% at 1.25 times) | VDD 0.54%, VSS 0.47% at the workload's power | r09, sign-off | met |
-| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.36%, VSS 1.31% at 144 mW | r09, own check | met |
-| Clock tree | macros ahead of the registers; fanout 8 | SRAMs lead the `clk` register mean by 1.16 to 1.28 ns (slow) and 0.46 to 0.55 ns (fast); clk skew 1.75 ns slow | r09, own check | built; skew open |
-| DRC, LVS, antennas, density | clean | LVS pass; antennas pass; density no marker; main deck 0 markers counted (928 Pad.fR at the kit's bond pads, which sign-off notes and does not count); extra rules: four of six tiles clean, two still running when this table was written | r09, sign-off | open until the run completes |
+| Utilization | 53% | 53.51% (standard cells and macros over the core) | r10, own check | met |
+| Die | south edge sets the width, depth from 53% | 3523.00 x 2120.58 um; at exactly 53%: 3523.00 x 2133.97 um, 7,517,961 um2 | r10, own check | proposed for freeze |
+| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 822 to 823 flops, one lockup latch each; shift, capture and `rst_n`-pulse simulation of the final netlist passes | r10, own checks | met |
+| Static IR drop, workload | 1.6% at the workload's power (2% at 1.25 times) | VDD 0.54%, VSS 0.47% at the workload's power | r10, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.36%, VSS 1.31% at 144 mW | r10, own check | met |
+| Clock tree | macros ahead of the registers; fanout 8 | SRAMs lead the `clk` register mean by 1.16 to 1.28 ns (slow) and 0.46 to 0.55 ns (fast); clk skew 1.75 ns slow | r10, own check | built; skew open |
+| DRC, LVS, antennas, density | clean | DRC pass: no marker in the main deck, wells, density or extra rules (928 Pad.fR at the kit's bond pads, inside black-box cells, noted and not counted); LVS pass; antennas pass | r10, 6211484, sign-off | met |
 
 ## Layout of the repository
 
@@ -85,7 +88,8 @@ their bad inputs.
 | `make place` | the flow through detailed placement |
 | `make cts` | clock tree (`flow/cts_post.tcl`) and hold repair one corner and one mode at a time |
 | `make final` | global and detailed routing, antenna repair, fill cells and the flow's GDS |
-| `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/doorway_pa.gds` |
+| `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/base/doorway_pa.gds` |
+| `make eco` | timing repair on extracted parasitics and a new detailed route of the routed chip (`flow/eco_timing.tcl`, `flow/eco_route.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`; judged with `signoff run signoff/doorway_pa.toml -D variant=eco` |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/views/` |
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the own checks |
