@@ -24,9 +24,10 @@ in the workload), macros, rtl, ir (VDD 0.54%, VSS 0.47%), mutants (26 of
 30, 18 of 20 in control), lvs, drc and goals. The verdict was SIGNOFF
 OPEN: every failure stands under a row of ``signoff/pending``. The run
 took 4 h 14 min, of which the DRC of the extra rules was most (15,175 s);
-``signoff run --record`` wrote its figures to ``runs/signoff.csv``. The failing classes are listed
-below with their causes, read from the paths in sign-off's reports and
-from a session on the same database with the slow corner loaded.
+``signoff run --record`` wrote its figures to ``runs/signoff.csv``. The
+failing classes are listed below with their causes, read from the paths in
+sign-off's reports and from a session on the same database with the slow
+corner loaded.
 
 .. list-table:: Failing classes of the r10 sign-off
    :header-rows: 1
