@@ -82,12 +82,13 @@ modes = ["func", "bist"]
 input_ns = [0.0, 7.5]
 against = "pin"
 
-# JTAG and SPI: 45% of their periods
+# JTAG and SPI: 45% of their periods, into 9.5 pF. The tri-state pads are
+# characterized up to 10 pF at their pin, 0.25 pF of it their own.
 [[timing.port]]
 name = ["tms", "tdi", "tdo", "spi_*"]
 input_pct = [0, 45]
 output_pct = [0, 45]
-load_ff = 10000
+load_ff = 9500
 against = "pin"
 
 # Test pins and every other port: 45% of the tester's period, 10 pF
@@ -121,3 +122,9 @@ min = 23.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999
+
+# Outline at RTL freeze: die 3523.00 um wide (south pads) and as deep as
+# 53% utilization allows, 2133.97 um
+[[goal]]
+figure = "die_area_um2"
+max = 7518000

@@ -80,7 +80,7 @@ reason = "sg13g2_IOPadOut16mA drives the specified 10 pF board load. Its Liberty
 
 [[timing.macro_pin]]
 name   = ["u_pad_spi_miso/pad", "u_pad_tdo/pad"]
-reason = "sg13g2_IOPadTriOut16mA drives the specified 10 pF board load. Its Liberty max_capacitance of 2.2 pF lies below any board load, while its delay tables reach 10 pF."
+reason = "sg13g2_IOPadTriOut16mA drives the specified 9.5 pF board load. Its Liberty max_capacitance of 2.2 pF lies below any board load, while its delay tables reach 10 pF at the pin, 0.25 pF of which is the pad's own."
 
 # --------------------------------------------------------------------------
 # Crossings

@@ -34,8 +34,11 @@ set_timing_derate -late  1.05 -net_delay
 # Board
 # --------------------------------------------------------------------------
 
-# The kit Liberty counts capacitance in pF, so 10.0 is the 10 pF board load
+# Liberty capacitance is in pF. The tri-state pads are characterized to
+# 10 pF at their pin, 0.25 pF of which is their own, so spi_miso and tdo
+# see 9.5 pF of board.
 set_load             10.0 [all_outputs]
+set_load             9.5  [get_ports {spi_miso tdo}]
 set_input_transition 1.0  [all_inputs]
 
 # --------------------------------------------------------------------------
