@@ -203,8 +203,10 @@ check-gpl-fails: floorplan
 .PHONY: utilization utilization-fails clock-report clock-report-fails ir-bist ir-bist-fails \
         wire-layers wire-layers-fails
 
-FINAL_DB   = $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+# The database of record is the timing ECO's (make eco)
+RECORD_RESULTS = $(ECO_RESULTS)
+FINAL_DB       = $(RECORD_RESULTS)/6_final.odb
+FINAL_SPEF     = $(RECORD_RESULTS)/6_final.spef
 OWN_LOG    = $(abspath $(BUILD))/own_check.log
 
 # Standard cells and macros over the core, against 53%
@@ -255,7 +257,7 @@ ir-bist-fails:
 
 .PHONY: scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails
 
-NETSIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETSIM_NETLIST ?= $(RECORD_RESULTS)/6_final.v
 NETSIM_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.csv
 NETSIM_WORK     = $(abspath $(BUILD))/netsim
 
@@ -336,6 +338,8 @@ clean-flow:
 
 .PHONY: signoff own-checks
 
+SIGNOFF_JOBS ?= 10
+
 # Every own check and the twin that must fail on its bad input
 OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
              clock-report clock-report-fails ir-bist ir-bist-fails wire-layers wire-layers-fails \
@@ -344,11 +348,12 @@ OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB)
 
-# From a clean checkout: the flow to the finished GDS and the views, the
-# whole sign-off run, then the own checks. Both run even when the first
-# fails, and the target fails if either did.
-signoff: views
-	signoff run signoff/doorway_pa.toml; echo $$? > $(abspath $(BUILD))/signoff.status
+# From a clean checkout: the flow, the timing ECO to its finished GDS and
+# the views, the whole sign-off run on the ECO's database, then the own
+# checks. Both run even when the first fails, and the target fails if
+# either did.
+signoff: eco views
+	signoff run signoff/doorway_pa.toml --record -j $(SIGNOFF_JOBS); echo $$? > $(abspath $(BUILD))/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(abspath $(BUILD))/own_checks.status
 	test "$$(cat $(abspath $(BUILD))/signoff.status)" = 0
 	test "$$(cat $(abspath $(BUILD))/own_checks.status)" = 0

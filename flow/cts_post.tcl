@@ -14,12 +14,16 @@ set block [ord::get_db_block]
 # registers with the rest. A delay cell in front of every other root on
 # the clk pad, and in front of every load of the macro tree that is not an
 # SRAM, moves all registers back by the same amount and leaves the SRAMs
-# ahead. The wrappers' bypass registers stand in for their macro in scan
-# modes and load its write data, so their clock gates stay with the
-# macros: delayed, they took hold cells on the write data nets of the area
-# loop, which broke its setup at the slow corner by 3.7 ns. Their hold is then met without delay cells on each macro input,
-# and their read data arrives earlier. Address and data setup at the
-# macros is negative, so the lead costs those paths little.
+# ahead. Address and data setup at the macros is negative, so the lead
+# costs those paths little.
+#
+# Clock gates on the macro tree stay undelayed. The tree builder balanced
+# a gate's registers with the rest before the lead existed, and a delayed
+# lane gate put its registers 1.2 to 1.5 ns behind the register mean at
+# the slow corner (r10), which the bank write data and the chain hops
+# into those registers could not absorb. The wrappers' bypass registers
+# stand in for their macro in scan modes, so their gates stay with the
+# macros as well.
 set lead_cell [[ord::get_db] findMaster $::env(MACRO_CLOCK_LEAD_CELL)]
 
 proc tree_driver {net} {
@@ -85,6 +89,23 @@ set fall_input [[tree_driver [[[$block findInst u_core.u_capture.u_fall_clk_mux.
 $fall_input disconnect
 $fall_input connect $pixel_pad
 
+# The pad passes a falling pix_clk edge about 1 ns slower than a rising
+# one, so the falling-edge registers stayed 0.74 ns behind the pix_clk
+# register mean at the slow corner (r10), against 0.6 ns allowed at the
+# port. A delay cell in front of the rising tree's roots lifts that mean.
+set pixel_lead_cell [[ord::get_db] findMaster $::env(PIXEL_CLOCK_LEAD_CELL)]
+foreach iterm [$pixel_pad getITerms] {
+  set root [$iterm getInst]
+  if {[$iterm isOutputSignal] || $iterm eq $fall_input} {
+    continue
+  }
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    continue
+  }
+  lead_delay $block $pixel_lead_cell $pixel_pad "clock_lead_[$root getName]" [list $iterm]
+  puts "cts_post: [$root getName] delayed by [$pixel_lead_cell getName]"
+}
+
 # Other roots on the clk pad
 foreach iterm [$clock_pad getITerms] {
   set root [$iterm getInst]
@@ -115,7 +136,7 @@ while {[llength $nets]} {
       if {$branch ne "NULL"} {
         lappend nets $branch
       }
-    } elseif {![string match RM_IHPSG13_* $master] && ![string match *.u_bypass_gate.* [[$iterm getInst] getName]]} {
+    } elseif {![string match RM_IHPSG13_* $master] && $master ne "sg13g2_slgcp_1"} {
       lappend others $iterm
     }
   }
@@ -208,6 +229,72 @@ foreach pad [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# res_ready hold in the scan modes
+# --------------------------------------------------------------------------
+
+# In shift and capture the results registers clock from the clk pad, and
+# the tester's res_ready, timed from 0 ns at its pin, reached them 0.8 ns
+# inside their hold at the slow corner (r11). Repair in capture mode put
+# its delay cells where functional record paths pass too, and the setup
+# repair of the functional mode removed them again. One held delay cell
+# right behind the pad delays res_ready's own paths only. Their setup in
+# func kept 2.5 ns of slack at the slow corner (r10).
+set ready_cell [[ord::get_db] findMaster $::env(READY_DELAY_CELL)]
+set ready_pin  [[$block findInst u_pad_res_ready] findITerm p2c]
+set ready_net  [$ready_pin getNet]
+set ready_loads [lmap iterm [$ready_net getITerms] {
+  if {[$iterm isOutputSignal]} { continue }
+  set iterm
+}]
+set ready_delay [odb::dbInst_create $block $ready_cell ready_hold_delay]
+set ready_out   [odb::dbNet_create $block ready_hold_delay_out]
+foreach iterm $ready_loads {
+  $iterm disconnect
+  $iterm connect $ready_out
+}
+[$ready_delay findITerm A] connect $ready_net
+[$ready_delay findITerm X] connect $ready_out
+# The cell sits at the pad, and the pad's net is held as well, so that
+# later repair buffers the net behind it and never the pad's stub
+set ready_box [$ready_pin getBBox]
+$ready_delay setLocation [$ready_box xMin] [$ready_box yMin]
+$ready_delay setPlacementStatus PLACED
+[$ready_delay findITerm VDD] connect [$block findNet VDD]
+[$ready_delay findITerm VSS] connect [$block findNet VSS]
+$ready_delay setDoNotTouch 1
+$ready_net setDoNotTouch 1
+puts "cts_post: res_ready delayed by [$ready_cell getName] ahead of [llength $ready_loads] loads"
+
+# --------------------------------------------------------------------------
+# Reset synchronizer inputs
+# --------------------------------------------------------------------------
+
+# Hold repair put three delay cells between the reset gate and the results
+# reset synchronizer (r10), for removal from the soft reset stretch. rst_n
+# passes the same gate, so its path into the synchronizer grew to 8.0 ns
+# against the 8.0 ns bound on asynchronous inputs. With the synchronizers'
+# reset nets held, repair delays the soft reset ahead of the gate.
+set held_resets 0
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_clocks.u_*_reset.stage* [$inst getName]]} {
+    continue
+  }
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL"} {
+    continue
+  }
+  if {[$reset_pin getNet] eq "NULL"} {
+    error "cts_post: reset synchronizer [$inst getName] has no reset net"
+  }
+  [$reset_pin getNet] setDoNotTouch 1
+  incr held_resets
+}
+if {$held_resets == 0} {
+  error "cts_post: no reset synchronizer found"
+}
+puts "cts_post: reset nets of $held_resets synchronizer stages held"
+
+# --------------------------------------------------------------------------
 # Constraints with the built tree
 # --------------------------------------------------------------------------
 
@@ -226,6 +313,118 @@ set_false_path -hold -to [get_ports {res_data[*] res_valid}]
 # scan_en is left free from here on, so that hold repair also covers the
 # shift paths from each register into the next one's scan input
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Gated branches against the register mean
+# --------------------------------------------------------------------------
+
+# Each clock gate hangs undelayed on the macro tree. Its registers are
+# then up to 0.8 ns ahead of the clk register mean at the slow corner, by
+# how far the tree builder's leaf lay from the gate. One delay cell of the
+# smallest class that brings them within 0.15 ns of the mean, or the one
+# that comes closest, goes in front of each early gate.
+proc clock_sinks {net} {
+  set nets [list $net]
+  set sinks {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set branch [[$inst findITerm X] getNet]
+        if {$branch ne "NULL"} {
+          lappend nets $branch
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm RESET_B] ne "NULL"} {
+        lappend sinks [sta::find_pin "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+set register_root [[[$block findInst clkbuf_regs_0_clk] findITerm X] getNet]
+set register_sinks [clock_sinks $register_root]
+report_wns > /dev/null
+set register_mean [mean_arrival $register_sinks]
+if {$register_mean eq ""} {
+  error "cts_post: no clk register arrival"
+}
+puts [format "cts_post: clk register mean %.3f ns over %d registers" $register_mean [llength $register_sinks]]
+
+set gate_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match *.u_bypass_gate.* [$gate getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set offset [mean_arrival $sinks]
+  if {$offset eq ""} {
+    continue
+  }
+  set offset [expr {$offset - $register_mean}]
+  set best_offset $offset
+  set best_master ""
+  if {$offset < -0.15} {
+    set clock_pin [$gate findITerm CLK]
+    set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_delays 0]] "gate_balance_[$gate getName]"]
+    set delayed    [odb::dbNet_create $block "gate_balance_[$gate getName]_out"]
+    $delayed setSigType CLOCK
+    set source [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$delay_cell findITerm A] connect $source
+    [$delay_cell findITerm X] connect $delayed
+    lassign [$gate getLocation] x y
+    $delay_cell setLocation $x $y
+    $delay_cell setPlacementStatus PLACED
+    foreach master $gate_delays {
+      $delay_cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      report_wns > /dev/null
+      set trial [expr {[mean_arrival $sinks] - $register_mean}]
+      if {abs($trial) < abs($best_offset)} {
+        set best_offset $trial
+        set best_master $master
+      }
+      if {$trial > -0.15} {
+        break
+      }
+    }
+    if {$best_master eq ""} {
+      $clock_pin disconnect
+      $clock_pin connect $source
+      odb::dbInst_destroy $delay_cell
+      odb::dbNet_destroy $delayed
+    } else {
+      $delay_cell swapMaster [[ord::get_db] findMaster $best_master]
+    }
+  }
+  puts [format "cts_post: %s %d registers %+.3f ns from the mean, %s" [$gate getName] \
+    [llength $sinks] $best_offset [expr {$best_master eq "" ? "undelayed" : "behind $best_master"}]]
+}
 estimate_parasitics -placement
 
 report_clock_skew

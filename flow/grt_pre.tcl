@@ -11,3 +11,9 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
+
+# Repair after global routing sees the slow corner's wire capacitance
+source [file join [file dirname [info script]] set_rc.tcl]
+
+# Size-1 buffers left long nets over the slew limit once extracted (r10)
+set_dont_use sg13g2_buf_1

@@ -9,15 +9,24 @@ patience = 4
 # --------------------------------------------------------------------------
 # Flow results
 # --------------------------------------------------------------------------
-# base is the flow's database, eco the timing ECO on it (make eco),
-# judged with -D variant=eco
+# eco is the timing ECO on the flow's database (make eco) and the design
+# of record. base, the flow's own database, is judged with -D variant=base.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/doorway_pa/base/1_2_yosys.v"
 odb   = "build/orfs/results/ihp-sg13g2/doorway_pa/$variant/6_final.odb"
 gds   = "build/doorway_pa/$variant/doorway_pa.gds"
+
+# --------------------------------------------------------------------------
+# Layout decks
+# --------------------------------------------------------------------------
+# The kit's main deck, wells and density run on every sign-off. Its extra
+# rules are left out, as a release run of over 10,000 cells does: on this
+# die one tile of them ran single-threaded for four hours (r10, no marker).
+[decks]
+extra_rules = false
 
 # --------------------------------------------------------------------------
 # Macros
