@@ -146,6 +146,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
 	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/scan_chains.csv $(ECO_RESULTS)/scan_chains.csv
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
@@ -303,7 +304,7 @@ reset-check-fails:
 # Scan chains
 # --------------------------------------------------------------------------
 
-.PHONY: check-chains check-chains-fails chain-map
+.PHONY: check-chains check-chains-fails
 
 # Chains are traced on the stitched global placement, or on CHAINS_DB
 CHAINS_DB  ?= $(PLACED_DB)
@@ -321,14 +322,58 @@ check-chains-fails: gpl
 	    openroad -exit -no_splash tests/cases/scan/$(case).tcl && \
 	  ! openroad -python -exit flow/check_chains.py --db $(BROKEN_DB) &&) true
 
-# Chain map for the test house, from the stitcher's map of the last run
-chain-map:
-	test -f $(CHAIN_MAP)
-	python3 flow/chain_map.py --map $(CHAIN_MAP) --out doc/chain_map.rst \
-	  --label build/orfs/results/ihp-sg13g2/doorway_pa/$(FLOW_VARIANT_DIR)/scan_chains.csv
-
 clean-flow:
 	rm -rf $(FLOW_WORK) $(abspath $(BUILD))/doorway_pa
+
+# --------------------------------------------------------------------------
+# Pinout and chain map for the test house
+# --------------------------------------------------------------------------
+
+.PHONY: pinout pinout-fails chain-map chain-map-fails
+
+# Both come from the database of record, the timing ECO's. The ECO repairs
+# timing only and stitches no chain, so it carries the stitcher's map.
+RECORD_DB        ?= $(ECO_RESULTS)/6_final.odb
+RECORD_CHAIN_MAP ?= $(ECO_RESULTS)/scan_chains.csv
+RECORD_RUN       ?=
+RECORD_BUILD     ?= $(BUILD)
+DOC_WORK          = $(abspath $(BUILD))/doc_checks
+
+# Paths are printed in the documents from the build folder on
+in_build = $(patsubst $(abspath $(RECORD_BUILD))/%,build/%,$(abspath $(1)))
+
+pinout:
+	openroad -python -exit flow/pinout.py --db $(RECORD_DB) --out doc/pinout.rst \
+	  --label "$(call in_build,$(RECORD_DB))$(if $(RECORD_RUN), of run $(RECORD_RUN))"
+
+# A pad missing from the database, and a pad missing from the pad order
+pinout-fails:
+	mkdir -p $(DOC_WORK)
+	openroad -python -exit tests/cases/pinout/remove_pad.py --db $(RECORD_DB) \
+	  --out $(DOC_WORK)/without_irq.odb --pad irq
+	openroad -python -exit flow/pinout.py --db $(DOC_WORK)/without_irq.odb \
+	  --out $(DOC_WORK)/pinout.rst > $(DOC_WORK)/pinout_without_irq.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^PINOUT FAIL 1 pads missing from the database: u_pad_irq' \
+	  $(DOC_WORK)/pinout_without_irq.out
+	python3 tests/cases/pinout/drop_from_pad_order.py --order flow/pad_order.tcl \
+	  --out $(DOC_WORK)/pad_order_without_irq.tcl --pad irq
+	openroad -python -exit flow/pinout.py --db $(RECORD_DB) --pad-order $(DOC_WORK)/pad_order_without_irq.tcl \
+	  --out $(DOC_WORK)/pinout.rst > $(DOC_WORK)/pinout_order.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^PINOUT FAIL 1 pads not in the pad order: u_pad_irq' \
+	  $(DOC_WORK)/pinout_order.out
+
+chain-map:
+	python3 flow/chain_map.py --map $(RECORD_CHAIN_MAP) --out doc/chain_map.rst \
+	  --label $(call in_build,$(RECORD_CHAIN_MAP)) $(if $(RECORD_RUN),--run $(RECORD_RUN))
+
+# A lockup latch one place late in chain 0
+chain-map-fails:
+	mkdir -p $(DOC_WORK)
+	python3 tests/cases/scan/move_lockup.py --map $(RECORD_CHAIN_MAP) --out $(DOC_WORK)/late_lockup.csv
+	python3 flow/chain_map.py --map $(DOC_WORK)/late_lockup.csv --out $(DOC_WORK)/chain_map.rst \
+	  > $(DOC_WORK)/chain_map_late_lockup.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^CHAIN MAP FAIL chain 0 has a register outside pix_clk before its lockup latch' \
+	  $(DOC_WORK)/chain_map_late_lockup.out
 
 # --------------------------------------------------------------------------
 # Sign-off of the chip

@@ -6,33 +6,207 @@
 doorway-pa Integration Notes
 ==============================
 
+doorway-pa replaces the previous analyzer chip on the same board. The camera
+and results buses share the south edge in the previous part's pin order,
+with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
+interrupt, the test pins and the core supplies take the other edges. The
+pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
+the test specification (``doc/test.rst``) the production test. Figures
+marked r10 come from run r10 (``runs/r10_clean_rebuild_sign_off.rst``) and
+will change with the database of record.
+
 1 Board
 =======
 
-doorway-pa replaces the previous analyzer chip on the same board. The camera
-and results buses share the south edge in the previous part's pin order,
-with their I/O supplies between them. The core supply is 1.2 V (1.08 V to
-1.32 V) on six VDD and six VSS pads on the north, east and west edges. The
-I/O supply is 3.3 V on IOVDD and IOVSS pads on every edge.
+1.1 Supplies
+------------
 
-Every output is specified into 10 pF. ``spi_miso`` and ``tdo`` are
-tri-state pads, so the board needs no multiplexer to share them.
+The core runs from 1.2 V (1.08 V to 1.32 V) and the pad ring from 3.3 V.
+The supply pads are spread over the edges as listed below.
 
-2 Clocks and resets
-===================
+.. list-table:: Supply pads
+   :header-rows: 1
 
-``clk`` (115 MHz), ``pix_clk`` (50 MHz) and ``tck`` (up to 20 MHz) are
-asynchronous to one another. ``res_clk`` is ``clk`` divided by two, and the
-receiver samples ``res_data`` and ``res_valid`` on its rising edge.
+   * - Net
+     - Supply
+     - Pads
+     - South
+     - North
+     - East
+     - West
+   * - ``VDD``
+     - core, 1.2 V
+     - 6
+     - 0
+     - 2
+     - 2
+     - 2
+   * - ``VSS``
+     - core ground
+     - 6
+     - 0
+     - 2
+     - 2
+     - 2
+   * - ``IOVDD``
+     - pad ring, 3.3 V
+     - 5
+     - 2
+     - 1
+     - 1
+     - 1
+   * - ``IOVSS``
+     - pad ring ground
+     - 5
+     - 2
+     - 1
+     - 1
+     - 1
+
+Every VDD and VSS pad feeds the core ring on TopMetal1 and TopMetal2, so
+all six of each must be bonded for the IR drop of section 6 to hold.
+
+1.2 Loads
+---------
+
+The board loads that the constraints and the sign-off limits assume are
+given below. Every input is driven with a 1.0 ns transition.
+
+.. list-table:: Board loads
+   :header-rows: 1
+
+   * - Pins
+     - Load
+   * - ``res_data[15:0]``, ``res_valid``, ``res_clk``, ``irq``
+     - 10 pF
+   * - ``spi_miso``, ``tdo`` and the other SPI and JTAG pins
+     - 9.5 pF
+
+``spi_miso`` and ``tdo`` are tri-state pads (``sg13g2_IOPadTriOut16mA``),
+characterized up to 10 pF at their pin, 0.25 pF of which is their own, so
+the board may add 9.5 pF. The requirements give no load for these pins.
+Being tri-state, they can share a board net without a multiplexer.
+
+2 Clocks
+========
+
+The chip takes three clocks and forwards one, with the relations below.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - core clock
+   * - ``pix_clk``
+     - 50 MHz, data on both edges
+     - asynchronous to ``clk``
+   * - ``tck``
+     - up to 20 MHz
+     - asynchronous to ``clk``
+   * - ``res_clk`` (output)
+     - 57.5 MHz, ``clk`` divided by 2
+     - forwarded with the results bus, which changes after its rising edge
+
+Every crossing between ``clk`` and ``pix_clk`` or ``tck`` passes a
+synchronizer, so the clocks need no phase relation. In scan the tester
+drives ``clk``, ``pix_clk`` and ``tck`` at 20 MHz, and ``res_clk`` follows
+``clk``.
+
+3 Port timing
+=============
+
+The ports are constrained as listed below, at the slow corner (1.08 V,
+125 C) with 0.25 ns of setup and 0.05 ns of hold uncertainty and a 5%
+derate on every delay. Hold is also checked at the fast corner. Each delay
+is taken at the pins.
+
+.. list-table:: Port timing
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Timing
+   * - ``pix_data[9:0]``, ``pix_lval``, ``pix_fval``
+     - each edge of ``pix_clk``
+     - change 0 to 4.0 ns after the edge
+   * - ``res_data[15:0]``, ``res_valid``
+     - rising edge of ``res_clk``
+     - valid 7.5 ns before the edge, held 0 ns after it
+   * - ``res_ready``
+     - rising edge of ``res_clk``
+     - change 0 to 7.5 ns after the edge
+   * - ``tms``, ``tdi``
+     - rising edge of ``tck``
+     - change 0 to 22.5 ns (45%) after the edge
+   * - ``tdo``
+     - falling edge of ``tck``
+     - valid 27.5 ns after the launching edge, held until the next falling
+       edge, where the tester strobes it
+   * - ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - none
+     - asynchronous, each reaches its first synchronizer stage within
+       8.0 ns
+   * - ``spi_miso``, ``irq``
+     - none
+     - asynchronous, at most 8.0 ns from the launching register to the pin
+   * - ``test_mode``, ``scan_en``
+     - none
+     - 0 in the field, tester pins in scan
+
+The SPI timing is a protocol in core cycles, given in the interface
+specification (section 4), because the pins are sampled through
+synchronizers. ``scan_en`` drives the scan enable of every scan register
+directly, so it must be held at 0 on the board together with
+``test_mode``.
+
+4 Resets
+========
 
 ``rst_n`` may be asserted at any time and must stay low for at least four
-cycles of the slowest running clock. The chip releases each domain through
-its own synchronizer. After release the core clears the histograms, which
-takes 512 core cycles, and the capture unit loads its settings in the next
-frame blanking. A BIST destroys the memory contents, so ``rst_n`` or
-``SOFT_RESET`` must follow it before images are processed.
+cycles of the slowest running clock. It asserts asynchronously and is
+released through a synchronizer in each of ``clk``, ``pix_clk`` and the
+divided results clock. After the release ``res_clk`` starts within three
+core cycles, the histograms are cleared in 512 core cycles, SPI may start
+as the interface specification (section 4) allows, and the capture unit
+loads its settings in the next frame blanking of 32 pixel clocks. During
+any reset no port accepts a transfer.
 
-3 Software sequence
+Each domain can also be reset alone. The resets clear what is listed
+below.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Clears
+     - Keeps
+   * - ``rst_n`` low
+     - all
+     - everything, configuration to its defaults, and the TAP while
+       ``test_mode`` is 0
+     - the TAP while ``test_mode`` is 1
+   * - ``CAM_RESET`` (CONTROL bit 1)
+     - ``pix_clk``
+     - capture unit and its settings copy, both run FIFO pointers, and the
+       frame in progress, which is discarded without flags
+     - configuration, labels of finished frames, histograms
+   * - ``SOFT_RESET`` (CONTROL bit 2, self-clearing)
+     - ``clk`` and results
+     - run FIFO pointers, labeler, accumulator queue, statistics, the
+       counters FRAMES to RECORDS_DROPPED, histograms, results bus
+       (``res_valid`` low)
+     - configuration, STATUS, capture unit, BIST results
+   * - TAP reset (five TCK cycles with TMS high)
+     - ``tck``
+     - instruction to IDCODE, scan selection off
+     - BIST results
+
+5 Software sequence
 ===================
 
 A typical start-up writes CAPTURE (threshold and polarity), BINNING and
@@ -42,22 +216,46 @@ software may read the counters, and once CORE_BUSY is low it may read the
 four histograms through HIST_ADDR and HIST_DATA and clear them with
 HIST_CLEAR.
 
-4 Test
+6 Power
+=======
+
+The power and the static IR drop of run r10 are given below for the
+dense-scene workload and for the BIST run, in which every macro is
+accessed in every core cycle. Both drops stay under the specification's
+2% at 1.25 times the power, which is 1.6% at the simulated power.
+
+.. list-table:: Power and IR drop, run r10
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - IR drop VDD
+     - IR drop VSS
+     - Taken at
+     - Source
+   * - Dense-scene workload
+     - 72.8 mW
+     - 0.54%
+     - 0.47%
+     - the simulated power
+     - r10 sign-off
+   * - BIST run, all 11 macros
+     - 115.27 mW
+     - 1.36%
+     - 1.31%
+     - 1.25 times the power (144.1 mW)
+     - r10, ``make ir-bist``
+
+The BIST run is the worse case for the supply. A BIST destroys the memory contents,
+so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.
+
+7 Test
 ======
 
-The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not
-provided and board interconnect cannot be tested through it. Scan and BIST
-are controlled through the TAP instructions of the interface
-specification. Scan uses ``pix_data[9:0]`` as inputs and ``res_data[9:0]``
-as outputs, with ``test_mode`` high and the TAP holding SCAN. A scan capture
-pulses either ``clk`` or ``pix_clk``, never both.
-
-The test house receives the TAP instruction table of the interface
-specification (section 6) and the scan chain map (``doc/chain_map.rst``),
-which gives each chain's scan pins, length, clock segments and lockup
-latch, and is generated from the stitcher's map of the layout. Shift and
-capture run at 20 MHz. The tester drives inputs up to 45% into its cycle,
-strobes outputs before the clock pulse, and may pulse ``rst_n`` in a
-capture cycle: the TAP keeps SCAN, because ``rst_n`` resets it only while
-``test_mode`` is 0. In a ``clk`` capture the SRAM wrappers' BIST compare
-registers capture 0, so no bit of the unload is unknown.
+Scan and BIST are controlled through the TAP, as the test specification
+describes. The TAP has no boundary-scan register, so EXTEST and
+SAMPLE/PRELOAD are not provided and the board interconnect cannot be
+tested through it. On a board JTAG chain the chip shows its IDCODE after a
+TAP reset and a one-bit BYPASS register for every other instruction but
+BIST_STATUS. There is no TRST pin. The TAP is reset by TMS or by ``rst_n``
+while ``test_mode`` is 0.

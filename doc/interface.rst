@@ -9,8 +9,11 @@ doorway-pa Interface
 1 Pinout
 ========
 
-The chip has 45 signal pads and 22 supply pads. Outputs are specified into
-10 pF.
+The chip has 45 signal pads and 22 supply pads. The results bus,
+``res_clk`` and ``irq`` are specified into 10 pF. The SPI and JTAG pins are
+specified into 9.5 pF, because the tri-state pads of ``spi_miso`` and
+``tdo`` are characterized up to 10 pF at their pin, 0.25 pF of which is
+their own. The bond-pad positions are given in the pinout.
 
 .. list-table:: Signal ports
    :header-rows: 1
@@ -279,42 +282,6 @@ accepted frame.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
 boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided.
-``tdo`` changes on falling edges of ``tck``. The tester strobes it at the
-following falling edge. Capture-IR loads 0001.
-
-.. list-table:: TAP instructions
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Data register
-     - Action
-   * - 0001
-     - IDCODE
-     - 32 bits, 0x1D0A0001
-     - default after TAP reset
-   * - 0010
-     - SCAN
-     - BYPASS
-     - with ``test_mode`` 1, the ten chains take the camera and results
-       data pins
-   * - 0011
-     - BIST_RUN
-     - BYPASS
-     - Update-IR starts the memory BIST
-   * - 0100
-     - BIST_STATUS
-     - 6 + M bits (17 at D = 12)
-     - Capture-DR loads the BIST result
-   * - 1111 and others
-     - BYPASS
-     - 1 bit
-     - none
-
-M = D/2 + 5 is the number of macros (11 at D = 12). The BIST_STATUS
-register, shifted out from bit 0, is
-``{first_fail[3:0], fail[M-1:0], pass, done}``: done (bit 0) is set when the
-BIST has ended, pass (bit 1) when it ended with no fail, fail holds a flag
-for each macro by index, and first_fail the index of the first failing
-macro (15 when none has failed). A BIST_STATUS capture while the BIST runs
-shows done low.
+``tdo`` changes on falling edges of ``tck``, and the tester strobes it at
+the following falling edge. The instructions, the IDCODE value and the
+BIST status register are given in the test specification (section 2).

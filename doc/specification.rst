@@ -575,8 +575,10 @@ sets FRAME_DONE and counts in FRAMES. A frame cut short by ``cam_reset``,
 5 Registers
 ===========
 
-The register map, SPI protocol, results bus format, pinout and TAP
-instructions are given in the interface specification.
+The register map, SPI protocol, results bus format and pad order are given
+in the interface specification. The TAP instructions and data registers
+are given in the test specification, and the bond-pad positions in the
+pinout.
 
 6 Test
 ======
@@ -756,10 +758,11 @@ a rising edge of ``tck`` and are sampled at the next rising edge.
 ``tdo`` changes on the falling edge of ``tck``, and the tester strobes it
 at the following falling edge, one full period later. A strobe at the next
 rising edge would leave the chip 25 - 22.5 = 2.5 ns after its launching
-edge, while the ``sg13g2_IOPadTriOut16mA`` pad alone takes about 4.4 ns
-into 10 pF at the slow corner. With the strobe at the following falling
-edge the chip has 50 - 22.5 = 27.5 ns. The output delay of ``tdo`` is
-therefore referred to the falling edge of ``tck``.
+edge, while the ``sg13g2_IOPadTriOut16mA`` pad alone takes about 4.3 ns
+into the 9.5 pF board load and its own 0.25 pF at the slow corner. With
+the strobe at the following falling edge the chip has 50 - 22.5 = 27.5 ns.
+The output delay of ``tdo`` is therefore referred to the falling edge of
+``tck``.
 
 7.4 SPI
 -------

@@ -212,7 +212,7 @@ on a chain that ends on a synchronizer's first stage, and on a register
 whose scan enable is taken off ``scan_en``, where it must fail.
 
 4 Own checks of the final netlist and layout
-===========================================
+============================================
 
 The checks below cover what sign-off does not measure. They run on the
 flow's final netlist (``6_final.v``) and routed database (``6_final.odb``
@@ -323,3 +323,20 @@ running and TMS low, so that only ``rst_n`` can reset the TAP. During reset
 half the ``clk`` rate and the other outputs keep their values. A data
 register scan must return the IDCODE, and an SPI read of the ID register
 must return its value and release ``spi_miso``.
+
+4.4 Documents for the test house
+--------------------------------
+
+``make pinout`` writes ``doc/pinout.rst`` from the database of record with
+``flow/pinout.py``. It must find every pad of ``flow/pad_order.tcl`` and no
+other, each with its bond pad on the same net, on its edge and in its
+order, and it traces each chain's scan input from its ``pix_data`` pad to
+a scan flop and its scan output from the chain's output multiplexer to
+its ``res_data`` pad. ``make pinout-fails`` runs it on a database copy
+without the ``irq`` pad and on a pad order without it, and both must
+fail. ``make chain-map`` writes ``doc/chain_map.rst`` from the chain map of
+the database of record and must find ten chains, each numbered without a
+gap, with one lockup latch between its ``pix_clk`` and ``clk`` registers.
+``make chain-map-fails`` moves the lockup latch of chain 0 one place late,
+which must fail. Neither target is part of ``make own-checks``, because
+both write committed documents.
