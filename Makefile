@@ -335,7 +335,7 @@ clean-flow:
 
 # Both come from the database of record, the timing ECO's. The ECO repairs
 # timing only and stitches no chain, so it carries the stitcher's map.
-RECORD_DB        ?= $(ECO_RESULTS)/6_final.odb
+RECORD_DB        ?= $(FINAL_DB)
 RECORD_CHAIN_MAP ?= $(ECO_RESULTS)/scan_chains.csv
 RECORD_RUN       ?=
 RECORD_BUILD     ?= $(BUILD)
@@ -388,7 +388,8 @@ SIGNOFF_JOBS ?= 10
 # Every own check and the twin that must fail on its bad input
 OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
              clock-report clock-report-fails ir-bist ir-bist-fails wire-layers wire-layers-fails \
-             scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails
+             scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails \
+             pinout pinout-fails chain-map chain-map-fails
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB)
