@@ -85,13 +85,12 @@ layout-image: final
 	  --db $(FLOW_RESULTS)/6_final.odb --png runs/layout_final.png
 
 # --------------------------------------------------------------------------
-# GDS with seal ring and fill, and the hand-off views
+# GDS with seal ring and fill
 # --------------------------------------------------------------------------
 
-.PHONY: gds views
+.PHONY: gds
 
 FINAL_GDS = $(abspath $(BUILD))/doorway_pa/$(FLOW_VARIANT_DIR)/doorway_pa.gds
-VIEWS_DIR = $(abspath $(BUILD))/views
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 gds: $(FINAL_GDS)
@@ -103,18 +102,6 @@ $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds flow/gds_finish.py
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) --no-print-directory final
-
-# Timing views one corner per session, then the abstract, netlist, SPEF,
-# the mode constraints and the GDS
-views: gds
-	mkdir -p $(VIEWS_DIR)/sdc
-	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
-	  FINAL_DB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(CURDIR)/flow/constraints/func.sdc \
-	  openroad -exit -no_splash flow/write_views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 &&) true
-	cp flow/constraints/*.sdc flow/constraints/common.tcl $(VIEWS_DIR)/sdc/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/doorway_pa.spef
-	cp $(FINAL_GDS) $(VIEWS_DIR)/doorway_pa.gds
 
 # --------------------------------------------------------------------------
 # Timing ECO on the routed chip
@@ -147,7 +134,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
 
 $(ECO_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_finish.py
@@ -195,6 +182,64 @@ check-gpl-fails: floorplan
 	  openroad -exit -no_splash tests/cases/floorplan/unconnected_supply.tcl
 	CHECK_DB=$(BAD_DB) openroad -exit -no_splash flow/floorplan_checks.tcl > $(BAD_LOG) 2>&1; \
 	  test $$? -ne 0 && grep -q 'PSM-0069' $(BAD_LOG)
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+.PHONY: views views-check views-check-fails
+
+# From the ECO's database and GDS by default. A database and GDS given as
+# VIEWS_DB and VIEWS_GDS are read as they are, and nothing is rebuilt.
+VIEWS_DB     ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS    ?= $(ECO_GDS)
+VIEWS_DIR     = $(abspath $(BUILD))/views
+VIEW_CORNERS  = slow typ fast
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEW_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+VIEWS = $(VIEWS_DIR)/doorway_pa.gds $(VIEWS_DIR)/doorway_pa.lef $(VIEWS_DIR)/doorway_pa.v \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/doorway_pa_$(corner).lib $(VIEWS_DIR)/doorway_pa_$(corner).spef) \
+        $(foreach mode,$(MODES),$(VIEWS_DIR)/doorway_pa_$(mode).sdc)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/doorway_pa.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/doorway_pa.lef $(VIEWS_DIR)/doorway_pa.v &: $(VIEWS_DB) flow/write_abstract.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEW_ENV) openroad -exit -no_splash flow/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
+
+# One corner per session, so that no corner takes another's delays
+$(VIEWS_DIR)/doorway_pa_%.lib $(VIEWS_DIR)/doorway_pa_%.spef: $(VIEWS_DB) flow/write_views.tcl flow/views_common.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW_CORNER=$* $(VIEW_ENV) openroad -exit -no_splash flow/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
+
+$(VIEWS_DIR)/doorway_pa_%.sdc: $(VIEWS_DB) flow/write_mode_sdc.tcl flow/views_common.tcl $(wildcard flow/constraints/*)
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW_MODE=$* $(VIEW_ENV) openroad -exit -no_splash flow/write_mode_sdc.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
+
+# Every view read once by a tool that takes it
+views-check:
+	python3 flow/check_views.py --views $(VIEWS_DIR) --tech-lef $(TECH_LEF)
+
+# A view missing, a SPEF cut short and a netlist with an undefined module
+# must each fail, and for that reason
+BAD_VIEWS = $(abspath $(BUILD))/views_bad
+
+views-check-fails:
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_lef --case missing_lef
+	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_lef --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/missing_lef.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^VIEWS FAIL lef .*: missing' $(BAD_VIEWS)/missing_lef.out
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/cut_spef --case cut_spef
+	python3 flow/check_views.py --views $(BAD_VIEWS)/cut_spef --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/cut_spef.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^VIEWS FAIL spef slow .* unannotated' $(BAD_VIEWS)/cut_spef.out
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_module --case missing_module
+	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_module --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/missing_module.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^VIEWS FAIL netlist .*not part of the design' $(BAD_VIEWS)/missing_module.out
 
 # --------------------------------------------------------------------------
 # Own checks of the final layout
@@ -339,7 +384,8 @@ clean-flow:
 # Every own check and the twin that must fail on its bad input
 OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
              clock-report clock-report-fails ir-bist ir-bist-fails wire-layers wire-layers-fails \
-             scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails
+             scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails \
+             views-check views-check-fails
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB)

@@ -1,5 +1,5 @@
 # ==========================================================================
-# write_views.tcl : abstract and timing view of the final chip
+# write_views.tcl : SPEF and timing model at one corner
 # ==========================================================================
 
 # One corner per session: with several corners loaded, a timing model
@@ -7,27 +7,54 @@
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
 
-set conditions [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  typ  {sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $conditions $corner] cell_lib io_lib sram_corner
+source [file join [file dirname [info script]] views_common.tcl]
+read_kit_libraries $corner
 
-set libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $libs/sg13g2_stdcell/lib/$cell_lib.lib
-read_liberty $libs/sg13g2_io/lib/$io_lib.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $libs/sg13g2_sram/lib/${macro}_$sram_corner.lib
+read_db $::env(VIEWS_DB)
+
+# The routed chip's clocks are propagated in every view
+read_sdc [file join [file dirname [info script]] constraints func.sdc]
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal only. The slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88, as sign-off does,
+# through the SPEF's capacitance unit.
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set nominal_spef $views/doorway_pa_${corner}_nominal.spef
+set corner_spef  $views/doorway_pa_$corner.spef
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $nominal_spef
+
+set input  [open $nominal_spef r]
+set output [open $corner_spef w]
+while {[gets $input line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    set line "*C_UNIT $capacitance_scale PF"
+  }
+  puts $output $line
 }
+close $input
+close $output
+file delete $nominal_spef
 
-read_db $::env(FINAL_DB)
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(FINAL_SPEF)
+read_spef $corner_spef
 
+# --------------------------------------------------------------------------
+# Timing model
+# --------------------------------------------------------------------------
+
+report_worst_slack -max
+report_worst_slack -min
+
+# The model covers the functional mode. A model relates its arcs only to
+# clocks on input ports, so the results port, timed on the divided clock,
+# gets none. The forwarded clock on res_clk is taken out, because it
+# would give that output arcs from itself, which Liberty readers reject.
+delete_generated_clock [get_clocks res_clk]
 write_timing_model -library_name doorway_pa_$corner $views/doorway_pa_$corner.lib
-
-# The abstract and netlist do not depend on the corner
-if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/doorway_pa.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/doorway_pa.v
-}

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_views.py : every hand-off view read by a tool that uses it
+# ==========================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+FLOW    = os.path.dirname(os.path.abspath(__file__))
+CORNERS = ("slow", "typ", "fast")
+MODES   = ("func", "bist", "shift", "capture")
+TOP     = "doorway_pa"
+
+VIEWS = ([("gds", "doorway_pa.gds"), ("lef", "doorway_pa.lef"), ("netlist", "doorway_pa.v")]
+         + [("liberty " + corner, "doorway_pa_%s.lib" % corner) for corner in CORNERS]
+         + [("spef " + corner, "doorway_pa_%s.spef" % corner) for corner in CORNERS]
+         + [("sdc " + mode, "doorway_pa_%s.sdc" % mode) for mode in MODES])
+FILES = dict(VIEWS)
+
+# GDS layers of the seal ring and of fill (datatype 22)
+EDGESEAL = (39, 0)
+FILL     = 22
+
+KIT_LIBS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
+NETLIST_LIBS = [
+    "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+    "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+    "sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib",
+    "sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib",
+    "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
+]
+
+
+def label(view):
+    return "%s %s" % (view, FILES[view])
+
+
+# --------------------------------------------------------------------------
+# Readers
+# --------------------------------------------------------------------------
+
+def read_gds(arguments, log):
+    """KLayout: one top cell, with seal ring and fill shapes below it."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(os.path.join(arguments.views, FILES["gds"]))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [TOP]:
+        return ["VIEWS FAIL %s: top cells %s, not %s alone" % (label("gds"), " ".join(tops) or "none", TOP)], 0
+    top = layout.top_cell()
+
+    def has_shapes(layer, datatype):
+        index = layout.find_layer(layer, datatype)
+        return index is not None and not top.begin_shapes_rec(index).at_end()
+
+    fill_layers = [info.layer for index, info in zip(layout.layer_indexes(), layout.layer_infos())
+                   if info.datatype == FILL and has_shapes(info.layer, FILL)]
+    box = top.dbbox()
+    size = "%.1f x %.1f um" % (box.width(), box.height())
+    if not has_shapes(*EDGESEAL):
+        return ["VIEWS FAIL %s: no seal ring shapes on %d/%d" % ((label("gds"),) + EDGESEAL)], 0
+    if not fill_layers:
+        return ["VIEWS FAIL %s: no fill shapes on datatype %d" % (label("gds"), FILL)], 0
+    return ["VIEWS PASS %s: top cell %s, %s, seal ring on %d/%d and fill on %d layers"
+            % ((label("gds"), TOP, size) + EDGESEAL + (len(fill_layers),))], 0
+
+
+def read_netlist(arguments, log):
+    """Yosys: every instance's cell defined by the kit's Liberty, and its pins."""
+    libraries = " ".join(os.path.join(KIT_LIBS, library) for library in NETLIST_LIBS)
+    script = ("read_liberty -lib %s; read_verilog %s; hierarchy -check -top %s; stat"
+              % (libraries, os.path.join(arguments.views, FILES["netlist"]), TOP))
+    output, status = run(["yosys", "-p", script], {}, log)
+    problems = [line.strip() for line in output.splitlines() if re.match(r"\s*(ERROR|Warning)", line)]
+    cells = re.findall(r"^\s+([0-9]+) cells$", output, re.M)
+    if problems:
+        return ["VIEWS FAIL %s: %s" % (label("netlist"), problems[0])], status
+    if not cells:
+        return ["VIEWS FAIL %s: no cell count from Yosys" % label("netlist")], status
+    return ["VIEWS PASS %s: Yosys hierarchy check of %s on the kit's Liberty, %s cells"
+            % (label("netlist"), TOP, cells[-1])], status
+
+
+def run(command, environment, log):
+    """Runs a tool with its output in the log, and returns it and the exit status."""
+    result = subprocess.run(command, env=dict(os.environ, **environment), stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, errors="replace")
+    with open(log, "w") as handle:
+        handle.write(result.stdout)
+    return result.stdout, result.returncode
+
+
+def tcl_reader(script, tool, environment):
+    """An OpenROAD or OpenSTA reader, which prints its own verdict lines."""
+    def read(arguments, log):
+        output, status = run([tool, "-no_splash", "-exit", os.path.join(FLOW, script)],
+                             dict(environment, VIEWS_DIR=arguments.views, TECH_LEF=arguments.tech_lef), log)
+        return [line for line in output.splitlines() if line.startswith("VIEWS ")], status
+    return read
+
+
+# Reader name, the views that it judges, the further files that it needs
+READERS = ([("gds", ["gds"], [], read_gds),
+            ("netlist", ["netlist"], [], read_netlist),
+            ("lef", ["lef"], [], tcl_reader("read_view_lef.tcl", "openroad", {}))]
+           + [("corner_" + corner, ["liberty " + corner, "spef " + corner], ["netlist"],
+               tcl_reader("read_view_corner.tcl", "sta", {"VIEW_CORNER": corner})) for corner in CORNERS]
+           + [("mode_" + mode, ["sdc " + mode], ["netlist"],
+               tcl_reader("read_view_mode.tcl", "sta", {"VIEW_MODE": mode})) for mode in MODES])
+
+
+def judge(reader, arguments):
+    """Verdict lines for the views of one reader."""
+    name, views, needs, read = reader
+    missing = [view for view in views + needs if not present(os.path.join(arguments.views, FILES[view]))]
+    if missing:
+        return [(view, "VIEWS FAIL %s: %s" % (label(view), "missing" if view in missing else
+                                              "not read, %s missing" % FILES[missing[0]])) for view in views]
+
+    log = os.path.join(arguments.views, "logs", "check_%s.log" % name)
+    try:
+        lines, status = read(arguments, log)
+    except Exception as error:
+        return [(view, "VIEWS FAIL %s: reader stopped, %s" % (label(view), error)) for view in views]
+
+    # A failing reader exits 1, which leaves its other views' passes standing
+    explained = any(line.startswith("VIEWS FAIL") for line in lines)
+    verdicts = []
+    for view in views:
+        found = [line for line in lines if re.match(r"VIEWS (PASS|FAIL) %s:" % re.escape(label(view)), line)]
+        if len(found) != 1:
+            line = ("VIEWS FAIL %s: %d verdicts from the reader, which exited %d, see %s"
+                    % (label(view), len(found), status, log))
+        elif found[0].startswith("VIEWS PASS") and status != 0 and not explained:
+            line = "VIEWS FAIL %s: reader exited %d, see %s" % (label(view), status, log)
+        else:
+            line = found[0]
+        verdicts.append((view, line))
+    return verdicts
+
+
+def present(path):
+    """A view counts as missing when its file is absent or empty."""
+    return os.path.isfile(path) and os.path.getsize(path) > 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="read every hand-off view once by a tool that uses it")
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for the abstract")
+    parser.add_argument("--jobs", type=int, default=3, help="readers at a time")
+    arguments = parser.parse_args()
+    arguments.views = os.path.abspath(arguments.views)
+    os.makedirs(os.path.join(arguments.views, "logs"), exist_ok=True)
+
+    start = time.time()
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda reader: judge(reader, arguments), READERS))
+    verdicts = dict(verdict for lines in results for verdict in lines)
+
+    for view, _ in VIEWS:
+        print(verdicts[view])
+    failed = [view for view, _ in VIEWS if not verdicts[view].startswith("VIEWS PASS")]
+    seconds = time.time() - start
+    if failed:
+        print("VIEWS FAIL %d of %d views, read in %.0f s" % (len(failed), len(VIEWS), seconds))
+        return 1
+    print("VIEWS PASS %d of %d views read in %.0f s" % (len(VIEWS), len(VIEWS), seconds))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
