@@ -259,34 +259,91 @@ NETSIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 NETSIM_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.csv
 NETSIM_WORK     = $(abspath $(BUILD))/netsim
 
-# Flush, loads and unloads of every chain, captures pulsing one clock, and
-# an rst_n pulse in capture after which SCAN must still be held
+# Flush, loads and unloads of every chain, captures pulsing one clock, an
+# rst_n pulse in capture after which SCAN must still be held, and a
+# position code that gives every register of the chip a value of its own
 scan-sim:
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) \
 	  --work $(NETSIM_WORK)/scan
 
+# Wrong chain maps, one simulation each, NETSIM_JOBS side by side: two
+# neighbouring registers swapped, one left out, two registers two bits
+# apart swapped and one exchanged with the same bit of another chain. The
+# last two leave the alternating load as it was and must fail on the
+# position code.
+NETSIM_JOBS ?= 4
+SCAN_TWINS   = scan-twin-swapped scan-twin-short scan-twin-two-apart scan-twin-exchanged
+CORRUPT_MAP  = python3 tests/cases/scan/corrupt_chain_map.py --map $(NETSIM_CHAINS)
+
+.PHONY: $(SCAN_TWINS)
+
 scan-sim-fails:
+	$(MAKE) --no-print-directory -k -j$(NETSIM_JOBS) --output-sync=target $(SCAN_TWINS)
+
+scan-twin-swapped:
 	mkdir -p $(NETSIM_WORK)
-	python3 tests/cases/scan/corrupt_chain_map.py --map $(NETSIM_CHAINS) \
-	  --out $(NETSIM_WORK)/swapped_chains.csv --mode swap
+	$(CORRUPT_MAP) --out $(NETSIM_WORK)/swapped_chains.csv --mode swap
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/swapped_chains.csv \
 	  --work $(NETSIM_WORK)/scan_swapped > $(NETSIM_WORK)/scan_swapped.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL alternating load' $(NETSIM_WORK)/scan_swapped.out
-	python3 tests/cases/scan/corrupt_chain_map.py --map $(NETSIM_CHAINS) \
-	  --out $(NETSIM_WORK)/short_chains.csv --mode drop
+
+scan-twin-short:
+	mkdir -p $(NETSIM_WORK)
+	$(CORRUPT_MAP) --out $(NETSIM_WORK)/short_chains.csv --mode drop
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/short_chains.csv \
 	  --work $(NETSIM_WORK)/scan_short > $(NETSIM_WORK)/scan_short.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL flush ' $(NETSIM_WORK)/scan_short.out
 
-# BIST through the TAP on clean models, then with one stuck cell planted
-# in one macro, which must be named
-bist-sim:
-	python3 tb/netlist/bist_sim.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/bist
+scan-twin-two-apart:
+	mkdir -p $(NETSIM_WORK)
+	$(CORRUPT_MAP) --out $(NETSIM_WORK)/two_apart_chains.csv --mode swap --chain 5 --distance 2
+	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/two_apart_chains.csv \
+	  --work $(NETSIM_WORK)/scan_two_apart > $(NETSIM_WORK)/scan_two_apart.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL position code' $(NETSIM_WORK)/scan_two_apart.out && \
+	  grep -q '^PASS alternating load' $(NETSIM_WORK)/scan_two_apart.out
 
+scan-twin-exchanged:
+	mkdir -p $(NETSIM_WORK)
+	$(CORRUPT_MAP) --out $(NETSIM_WORK)/exchanged_chains.csv --mode exchange --chain 3 --other 7
+	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/exchanged_chains.csv \
+	  --work $(NETSIM_WORK)/scan_exchanged > $(NETSIM_WORK)/scan_exchanged.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL position code' $(NETSIM_WORK)/scan_exchanged.out && \
+	  grep -q '^PASS alternating load' $(NETSIM_WORK)/scan_exchanged.out
+
+# BIST through the TAP on clean models, then with one stuck cell in each
+# macro in turn, which must be named. Every run is a single-threaded
+# simulation of its own (one to two minutes), NETSIM_JOBS side by side.
+NETSIM_MACROS = $(shell seq 0 $$(( $(or $(DIRECTIONS),12) / 2 + 4 )))
+BIST_STUCK    = $(addprefix bist-run-stuck-,$(NETSIM_MACROS))
+BIST_SIM      = python3 tb/netlist/bist_sim.py --netlist $(NETSIM_NETLIST) --macros $(words $(NETSIM_MACROS))
+
+.PHONY: bist-run-clean $(BIST_STUCK) bist-twin-judged-clean bist-twin-wrong-index
+
+bist-sim:
+	$(MAKE) --no-print-directory -k -j$(NETSIM_JOBS) --output-sync=target bist-run-clean $(BIST_STUCK)
+
+bist-run-clean:
+	$(BIST_SIM) --faults none --work $(NETSIM_WORK)/bist_clean
+
+$(BIST_STUCK): bist-run-stuck-%:
+	$(BIST_SIM) --faults $* --no-clean --work $(NETSIM_WORK)/bist_stuck_$*
+
+# The stuck run of macro 7 judged as a clean run, and as if it named macro 8
 bist-sim-fails:
-	python3 tb/netlist/bist_sim.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/bist_clean \
-	  --faults 7 --expect clean > $(NETSIM_WORK)/bist_clean.out 2>&1; \
-	  test $$? -ne 0 && grep -q '^FAIL stuck macro 7 ' $(NETSIM_WORK)/bist_clean.out
+	$(MAKE) --no-print-directory -k -j$(NETSIM_JOBS) --output-sync=target \
+	  bist-twin-judged-clean bist-twin-wrong-index
+
+bist-twin-judged-clean:
+	mkdir -p $(NETSIM_WORK)
+	$(BIST_SIM) --faults 7 --no-clean --expect clean --work $(NETSIM_WORK)/bist_judged_clean \
+	  > $(NETSIM_WORK)/bist_judged_clean.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL stuck macro 7 ' $(NETSIM_WORK)/bist_judged_clean.out
+
+bist-twin-wrong-index:
+	mkdir -p $(NETSIM_WORK)
+	$(BIST_SIM) --faults 7 --no-clean --expect 8 --work $(NETSIM_WORK)/bist_wrong_index \
+	  > $(NETSIM_WORK)/bist_wrong_index.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL stuck macro 7 .*first_fail 8$$' $(NETSIM_WORK)/bist_wrong_index.out
 
 # Four-state reset in Icarus: no control output unknown after rst_n
 reset-check:

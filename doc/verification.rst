@@ -229,11 +229,13 @@ runs them all after the sign-off command.
      - Bad input that must fail
    * - ``scan-sim``
      - See section 4.1.
-     - a chain map with two neighbouring registers swapped, and one with a
-       register left out
+     - chain maps with two neighbouring registers swapped, with a register
+       left out, with two registers two bits apart swapped, and with a
+       register exchanged for the same bit of another chain
    * - ``bist-sim``
      - See section 4.2.
-     - the stuck-cell run of macro 7 judged as a clean run
+     - the stuck-cell run of macro 7 judged as a clean run, and judged as
+       if it named macro 8
    * - ``reset-check``
      - See section 4.3.
      - a netlist copy whose ``res_valid`` register has its reset tied high
@@ -297,8 +299,23 @@ are read from the chain map.
    unknown on the r09 netlist (58 were, from raw macro read data, on r05).
 4. A capture cycle pulses ``rst_n`` low with no clock. Every register must
    then hold 0, a data-register scan must still show BYPASS (the TAP has
-   kept SCAN), the unload must give 0 everywhere, and a second flush must
-   pass.
+   kept SCAN), the unload must give 0 everywhere, and a second flush,
+   which loads an alternating pattern, must pass.
+5. A position code tells every register apart. Each chain shifts in its own
+   phase of one maximal-length sequence, with phases one longest chain
+   apart, and the registers are read after each of the last 14 shift
+   cycles. Each register then shows a 14-bit window of the sequence that
+   no other register of the chip shows, and it must be the window of the
+   register's own place in the chain map. The same shift unloads the
+   alternating pattern. The code length is the shortest whose sequence
+   period (16,383 at 14 bits) covers the chain count times the longest
+   chain.
+
+Two twins are made for the position code: two registers two bits apart
+swapped in chain 5, and a register of chain 3 exchanged with the same bit
+of chain 7. Neither changes what the alternating pattern loads, and each
+must fail on the position code while the alternating load passes. The
+simulations of the four twins run side by side.
 
 4.2 BIST simulation
 -------------------
@@ -306,11 +323,14 @@ are read from the chain map.
 With ``clk`` at 8.695 ns, the TAP loads BIST_RUN and then polls
 BIST_STATUS. The first poll must show done low, and done must come 10,240
 to 10,336 cycles after BIST_RUN. On clean models the status must read done,
-pass, no fail flag and first_fail 15. A model wrapper then plants one stuck
-cell (one address, one bit) in one macro. That run must show pass low, only
-that macro's fail flag, and first_fail equal to its index, and the script
-prints the macro's instance name. ``make bist-sim`` runs the clean case and
-the last macro, and ``--faults all`` runs every macro in turn.
+pass, no fail flag and first_fail 15. In each further run a model wrapper
+plants one stuck cell (one address, one bit) in one macro, each of the 11
+macros in turn. That run must show pass low, only that macro's fail flag,
+and first_fail equal to its index, and the script prints the macro's
+instance name. Every run is a simulation of its own from reset, and
+``make bist-sim`` runs the 12 of them four side by side
+(``NETSIM_JOBS``). The macro count is D/2 + 5, and a netlist that holds
+another count fails.
 
 4.3 Four-state reset check
 --------------------------

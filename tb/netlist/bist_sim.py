@@ -59,11 +59,16 @@ def body(report, arguments):
     cells = {name: cell for cell, name, _ in netlist.instances}
     by_index = {index: name for name, index in prepared.macros.items()}
     count = len(by_index)
+    if arguments.macros not in (None, count):
+        raise netsim.CheckError("netlist holds %d macros, expected %d" % (count, arguments.macros))
     report.item("macros", True, "%d macros, indices from the wrapper names" % count)
 
     # Run list: the clean models first, then one stuck macro per run
     faults = parse_faults(arguments.faults, count)
-    runs = [(-1, 0, 0, 0)]
+    named_index = None if arguments.expect in ("auto", "clean") else int(arguments.expect)
+    runs = [] if arguments.no_clean else [(-1, 0, 0, 0)]
+    if not runs and not faults:
+        raise netsim.CheckError("no run: --no-clean without --faults")
     for index in faults:
         runs.append((index,) + stuck_cell(index, cells[by_index[index]]))
     run_path = os.path.join(folder, "runs.txt")
@@ -104,10 +109,11 @@ def body(report, arguments):
         fail = (status >> 2) & ((1 << count) - 1)
         first_fail = (status >> (2 + count)) & 0xF
 
+        named = macro if named_index is None else named_index
         if macro < 0 or arguments.expect == "clean":
             want = (1, 1, 0, NO_FAIL)
         else:
-            want = (1, 0, 1 << macro, macro)
+            want = (1, 0, 1 << named, named)
         got = (done, passed, fail, first_fail)
         detail = "done %d pass %d fail %s first_fail %d, %d cycles" % (
             done, passed, format(fail, "0%db" % count), first_fail, cycles)
@@ -127,8 +133,11 @@ def main():
     parser.add_argument("--work", default="build/netsim/bist", help="scratch folder")
     parser.add_argument("--faults", default="last",
                         help="macro indices that carry a stuck cell, one run each: list, last, all or none")
-    parser.add_argument("--expect", choices=("auto", "clean"), default="auto",
-                        help="clean: judge every run as if no cell were stuck")
+    parser.add_argument("--no-clean", action="store_true", help="leave out the run on clean models")
+    parser.add_argument("--macros", type=int, help="macro count that the netlist must hold")
+    parser.add_argument("--expect", default="auto",
+                        help="auto: each stuck run names its own macro; clean: judge every run as if no "
+                             "cell were stuck; an index: judge every stuck run as if it named that macro")
     parser.add_argument("--clk-ns", type=float, default=8.695)
     parser.add_argument("--timeout", type=int, default=900, help="simulation limit per run in seconds")
     arguments = parser.parse_args()

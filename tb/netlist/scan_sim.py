@@ -19,6 +19,10 @@ TOP     = "scan_shift_tb"
 IR_SCAN = 0b0010
 FLUSH   = 48
 
+# Feedback taps of maximal-length shift registers by length
+SEQUENCE_TAPS = {10: (10, 7), 11: (11, 9), 12: (12, 6, 4, 1), 13: (13, 4, 3, 1),
+                 14: (14, 5, 3, 1), 15: (15, 14), 16: (16, 15, 13, 4), 17: (17, 14)}
+
 
 # --------------------------------------------------------------------------
 # Vectors
@@ -90,6 +94,42 @@ def random_bits(generator, chains, length):
 def loaded_state(chain, bits):
     """Register value by bit number after the whole of bits was shifted in."""
     return {p: bits[len(bits) - p] for p in range(1, chain.length + 1)}
+
+
+# --------------------------------------------------------------------------
+# Position code
+# --------------------------------------------------------------------------
+
+def m_sequence(length):
+    """One period of a maximal-length sequence, extended to wrap its windows."""
+    taps = SEQUENCE_TAPS[length]
+    period = (1 << length) - 1
+    bits = [1] + [0] * (length - 1)
+    while len(bits) < period + length:
+        bit = 0
+        for tap in taps:
+            bit ^= bits[-tap]
+        bits.append(bit)
+    return bits, period
+
+
+def position_code(chains, longest):
+    """Shift streams, and the window of the sequence that each register must show.
+
+    The chains' phases lie one longest chain apart, so no two registers of
+    the chip share a window.
+    """
+    registers = len(chains) * longest
+    width = min(length for length in SEQUENCE_TAPS if (1 << length) - 1 >= registers)
+    sequence, period = m_sequence(width)
+    streams = {k: [sequence[(k * longest + i) % period] for i in range(longest + width - 1)] for k in chains}
+    codes = {}
+    for k, chain in chains.items():
+        for p in range(1, chain.length + 1):
+            codes[(k, p)] = "".join(str(streams[k][longest + j - p]) for j in range(width))
+    if len(set(codes.values())) != len(codes):
+        raise netsim.CheckError("position codes of %d bits are not unique" % width)
+    return streams, codes, width
 
 
 # --------------------------------------------------------------------------
@@ -236,6 +276,16 @@ def build(chains, seed):
     plan["final_bits"] = [[(m + k) % 2 for m in range(longest + FLUSH)] for k in chains]
     plan["reset_unload"] = vectors.shift(plan["final_bits"])
     plan["final"] = vectors.snapshot()
+
+    # Position code: the chains fill with the sequence, then a snapshot
+    # after each of the last cycles
+    streams, plan["codes"], width = position_code(chains, longest)
+    columns = [[streams[k][m] for m in range(longest)] for k in chains]
+    plan["code_shift"] = vectors.shift(columns)
+    plan["code_snapshots"] = [vectors.snapshot()]
+    for m in range(longest, longest + width - 1):
+        vectors.shift([[streams[k][m]] for k in chains])
+        plan["code_snapshots"].append(vectors.snapshot())
     return vectors, plan
 
 
@@ -264,6 +314,24 @@ def check_snapshot(report, label, snapshot, chains, state, q_nets):
     detail = "every register of the chain map" if not mismatches else \
         "%d mismatches, first %s" % (len(mismatches), "; ".join(mismatches[:3]))
     return report.item(label, not mismatches, detail)
+
+
+def check_position_code(report, snapshots, chains, codes, q_nets):
+    """Each register shows the code of its own place in the chain map."""
+    owner = {code: place for place, code in codes.items()}
+    mismatches = []
+    for k, chain in chains.items():
+        for row in chain.registers:
+            bit = int(row["bit"])
+            shown = "".join(snapshot.get(q_nets[row["instance"]], "x") for snapshot in snapshots)
+            if shown != codes[(k, bit)]:
+                place = owner.get(shown)
+                mismatches.append("chain %d bit %d %s shows %s" % (k, bit, row["instance"],
+                                  "the code of chain %d bit %d" % place if place else "no code (%s)" % shown))
+    detail = "%d registers, codes of %d bits, each unique on the chip" % (len(codes), len(snapshots))
+    if mismatches:
+        detail = "%d mismatches, first %s" % (len(mismatches), "; ".join(mismatches[:3]))
+    return report.item("position code", not mismatches, detail)
 
 
 def held_state(chains, state, domain):
@@ -366,6 +434,11 @@ def body(report, arguments):
     flush_check(report, "flush after reset", responses, plan["reset_unload"], chains, plan["final_bits"])
     final_state = {k: loaded_state(chain, plan["final_bits"][k]) for k, chain in chains.items()}
     check_snapshot(report, "alternating load", snapshots[plan["final"]], chains, final_state, q_nets)
+
+    # Position code
+    unload_check(report, "alternating unload", responses, plan["code_shift"], chains, final_state)
+    check_position_code(report, [snapshots[index] for index in plan["code_snapshots"]], chains,
+                        plan["codes"], q_nets)
 
 
 def capture_check(report, label, evaluator, snapshots, before, after, vector, responses, unload,

@@ -15,9 +15,12 @@ def main():
     parser.add_argument("--map", required=True, help="chain map from the flow")
     parser.add_argument("--out", required=True, help="chain map to write")
     parser.add_argument("--chain", type=int, default=0)
-    parser.add_argument("--mode", choices=("swap", "drop"), default="swap",
-                        help="swap: two neighbouring clk registers trade places; "
-                             "drop: one register is left out and the rest renumbered")
+    parser.add_argument("--mode", choices=("swap", "drop", "exchange"), default="swap",
+                        help="swap: two clk registers of the chain trade places; "
+                             "drop: one register is left out and the rest renumbered; "
+                             "exchange: a clk register trades places with the same bit of another chain")
+    parser.add_argument("--distance", type=int, default=1, help="bits between the swapped registers")
+    parser.add_argument("--other", type=int, default=2, help="the other chain of an exchange")
     arguments = parser.parse_args()
 
     with open(arguments.map, newline="") as handle:
@@ -30,13 +33,19 @@ def main():
     if len(core) < 4:
         sys.exit("corrupt_chain_map: chain %d has too few clk registers" % arguments.chain)
     first = core[len(core) // 2]
-    second = core[len(core) // 2 + 1]
+    second = core[len(core) // 2 + arguments.distance]
+    if arguments.mode == "exchange":
+        second = [row for row in rows if int(row["chain"]) == arguments.other and row["bit"] == first["bit"]][0]
+        if second["domain"] != "clk" or arguments.other == arguments.chain:
+            sys.exit("corrupt_chain_map: chain %d bit %s is no clk register of another chain"
+                     % (arguments.other, first["bit"]))
 
-    if arguments.mode == "swap":
+    if arguments.mode in ("swap", "exchange"):
         # Positions and bits stay, so the map still reads as well formed
         for column in PLACE_COLUMNS:
             first[column], second[column] = second[column], first[column]
-        print("corrupt_chain_map: chain %d bits %s and %s swapped" % (arguments.chain, first["bit"], second["bit"]))
+        print("corrupt_chain_map: chain %d bit %s and chain %s bit %s swapped"
+              % (arguments.chain, first["bit"], second["chain"], second["bit"]))
     else:
         rows.remove(first)
         for row in chain:
