@@ -212,7 +212,7 @@ on a chain that ends on a synchronizer's first stage, and on a register
 whose scan enable is taken off ``scan_en``, where it must fail.
 
 4 Own checks of the final netlist and layout
-===========================================
+============================================
 
 The checks below cover what sign-off does not measure. They run on the
 flow's final netlist (``6_final.v``) and routed database (``6_final.odb``
