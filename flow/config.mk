@@ -116,6 +116,7 @@ export MACRO_CLOCK_LEAD_CELL  = sg13g2_dlygate4sd2_1
 export PIXEL_CLOCK_LEAD_CELL  = sg13g2_dlygate4sd2_1
 export RESULTS_BUS_DELAY_CELL = sg13g2_dlygate4sd3_1
 export READY_DELAY_CELL       = sg13g2_dlygate4sd3_1
+export SCAN_LEG_BUFFER_CELL   = sg13g2_buf_16
 export HOLD_SLACK_MARGIN        = 0.05
 export HOLD_SETUP_GUARD_CELLS   = 2.2
 export HOLD_SETUP_GUARD_NETS    = 2.0

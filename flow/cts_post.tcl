@@ -77,7 +77,21 @@ puts "cts_post: macro tree roots [lmap root $macro_roots { $root getName }]"
 # and only their chain hops into the next register need hold delay.
 set scan_clock_leg [[$block findInst u_core.u_clocks.u_res_clk_mux.u_cell] findITerm A1]
 $scan_clock_leg disconnect
-$scan_clock_leg connect $clock_pad
+
+# The mux lies 1.4 mm south of the clk pad. Fed from the pad's own net it
+# put these registers 1.3 ns after the pin at the fast corner, and the
+# tester's res_ready then needed four delay cells, which cost its
+# functional setup 2.7 ns at the slow corner. A strong buffer at the pad
+# drives the long wire instead.
+set scan_leg_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LEG_BUFFER_CELL)] clock_scan_leg]
+set scan_leg_net    [odb::dbNet_create $block clock_scan_leg_out]
+$scan_leg_net setSigType CLOCK
+[$scan_leg_buffer findITerm A] connect $clock_pad
+[$scan_leg_buffer findITerm X] connect $scan_leg_net
+$scan_clock_leg connect $scan_leg_net
+set pad_box [[[$block findInst u_pad_clk] findITerm p2c] getBBox]
+$scan_leg_buffer setLocation [$pad_box xMin] [$pad_box yMin]
+$scan_leg_buffer setPlacementStatus PLACED
 
 # The twelve falling-edge camera registers take pix_clk through an
 # inverter and a clock mux. The tree builder hangs the inverter on a leaf
