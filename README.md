@@ -62,7 +62,7 @@ items only. `make signoff` still judges the flow's database.
 | `tests/cases/` | generated bench cases and the project's own bad inputs for its checks |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, GDS finishing and own checks; `flow/constraints/` holds the SDC of each mode |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface, integration notes, design review, verification plan, scan chain map |
+| `doc/` | specification, interface, integration notes, test specification (TAP, scan and BIST procedures), pinout, design review, verification plan, scan chain map |
 | `runs/` | table of runs, run records, report excerpts and the layout picture |
 
 ## Tools
@@ -89,12 +89,35 @@ their bad inputs.
 | `make cts` | clock tree (`flow/cts_post.tcl`) and hold repair one corner and one mode at a time |
 | `make final` | global and detailed routing, antenna repair, fill cells and the flow's GDS |
 | `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/base/doorway_pa.gds` |
-| `make eco` | timing repair on extracted parasitics and a new detailed route of the routed chip (`flow/eco_timing.tcl`, `flow/eco_route.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`; judged with `signoff run signoff/doorway_pa.toml -D variant=eco` |
-| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/views/` |
+| `make eco` | timing repair on extracted parasitics and a new detailed route of the routed chip (`flow/eco_timing.tcl`, `flow/eco_route.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
+| `make views` | the hand-off views of the database of record in `build/views/` (section below) |
+| `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF and an undefined cell |
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
-| `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the own checks |
-| `make chain-map` | regenerates `doc/chain_map.rst` from the stitcher's chain map |
+| `make signoff` | everything above from a clean checkout, through `make eco` and `make views`, the whole `signoff run --record` on the ECO's database, then the own checks on the same database |
+| `make chain-map` | regenerates `doc/chain_map.rst` (every chain's full register order) from the chain map of the database of record |
+| `make pinout` | regenerates `doc/pinout.rst` from the database of record; `make pinout-fails` must fail on a database and on a pad order that miss a pad |
 | `make ci` | the continuous-integration set above |
 
 The flow runs with `NUM_CORES` threads (8 unless given). `build/` is the
 build folder; it may be a link to a folder elsewhere.
+
+## Hand-off views
+
+`make views` writes the views into `build/views/` from the database of
+record (`VIEWS_DB`, by default the timing ECO's `6_final.odb`) and its
+finished GDS (`VIEWS_GDS`). No view is committed. `make views-check` reads
+each view once with a tool that uses it.
+
+| View | File | Written by | Checked by |
+|---|---|---|---|
+| GDS with seal ring and fill | `doorway_pa.gds` | copy of the finished GDS | KLayout: one top cell `doorway_pa`, shapes on the seal-ring layer and on the fill datatype |
+| Abstract | `doorway_pa.lef` | `write_abstract_lef` | OpenROAD with the kit's technology LEF: macro found, every pin has a shape, no warning |
+| Netlist | `doorway_pa.v` | `write_verilog`, without fill, decap, pad filler, corner and bond-pad cells | Yosys `hierarchy -check` against the kit's Liberty |
+| Timing model, per corner | `doorway_pa_{slow,typ,fast}.lib` | `write_timing_model` in the functional mode, one OpenROAD session per corner | OpenSTA: read without warning, a pin for each netlist port, timing arcs present |
+| Parasitics, per corner | `doorway_pa_{slow,typ,fast}.spef` | OpenRCX with the kit's nominal rules; capacitance times 1.12 (slow) and 0.88 (fast) through `*C_UNIT`, as sign-off takes it | OpenSTA `read_spef` on the netlist: no warning, only unconnected outputs and bond-pad nets unannotated |
+| Constraints, per mode | `doorway_pa_{func,bist,shift,capture}.sdc` | `write_sdc` after the mode's constraints, clocks propagated, one session per mode | OpenSTA on the netlist and typical Liberty: read without warning, `check_setup` clean, timed |
+
+The timing models carry no arcs for the results port, because it runs on
+the divided clock and `write_timing_model` relates arcs only to clocks
+defined on input ports. `scan_en` and `test_mode` are constant in the
+functional mode and have none either.
