@@ -1074,9 +1074,12 @@ The static drop must stay under 2% on each rail at 1.25 times the power of
 the worse of two workloads: a dense-scene frame and the BIST run with every
 macro active. Static drop scales with current, so the limit is
 2% / 1.25 = 1.6% at the simulated power. The chip is one flat level, so the
-whole budget is its own. Sign-off judges the dense scene, with the activity
-of the testbench's workload run. The project's own script judges the BIST
-run, in which every macro is accessed in every core cycle.
+whole budget is its own. The dense-scene frame has lines of 1,024 pixels at
+the full camera rate with the shortest line blanking (section 2.1), and
+holds as many particles as the labels serve without a dropped record
+(section 2.6), with merges. Sign-off judges it with the activity of the
+testbench's workload run over that frame. The project's own script judges
+the BIST run, in which every macro is accessed in every core cycle.
 
 11 Sizes
 ========

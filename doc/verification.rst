@@ -77,10 +77,19 @@ The runs are selected by ``+test`` and listed below.
    * - Run
      - Covers
    * - ``workload``
-     - One 1,024 x 40 frame of 90 rendered shapes of every kind (81
-       particles), some on each edge of the frame and two in its corners.
-       Every record, the counters and the histograms. Its activity gives
-       the power of sign-off.
+     - One dense-scene frame at the full camera rate: 48 lines of 1,024
+       pixels, two pixels a 20 ns ``pix_clk`` and line blanking of 2 pixel
+       clocks. Columns of rendered particles, one clear pixel apart, fill
+       the whole line from the first pixel to the last and are cut by the
+       frame's top and bottom. Wide columns hold U, V, comb and ring shapes,
+       whose arms merge. The frame holds 920 particles and 84 merges, with
+       183 runs per line on average and 201 at most. At most 201 labels are
+       in use at once (open, held after a merge, or closed and waiting for
+       the results bus). The generator requires the fewest free labels to
+       lie from 48 to 63, which is as dense as the labels allow without a
+       dropped record (32 free, and the model's margin of 16). Every record,
+       the counters and the histograms are checked. The activity between
+       the run's two window figures gives the power of sign-off.
    * - ``throughput``
      - Frames of 4 and 14 lines of 200 one-pixel vertical stripes, with the
        pixel clock shortened so that the run FIFO keeps the accumulator
@@ -160,7 +169,11 @@ the fixed latency cancels.
 
 Sign-off reads them as ``bench_run_cycles``, ``bench_merge_run_cycles`` and
 ``bench_bist_cycles``, and the ``FIGURE cycles`` line of ``workload`` as
-``bench_cycles``.
+``bench_cycles``. The ``workload`` run also prints ``FIGURE window_start_ns``
+and ``FIGURE window_end_ns`` at the start and end of its pixel stream. The
+``[power]`` table of ``signoff/doorway_pa.toml`` takes them as the window of
+the activity for power, so the histogram read-out that follows the frame is
+left out.
 
 3 Sign-off
 ==========
@@ -190,7 +203,8 @@ below.
        budgets, and every exception with its reason.
    * - layout
      - Placement, macros, supply grid, routing, antennas, power of the
-       ``workload`` run and its static IR drop (1.6%).
+       dense-scene frame of the ``workload`` run and its static IR drop
+       (1.6%).
    * - decks
      - DRC and LVS of the GDS with the kit's decks.
    * - project

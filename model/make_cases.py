@@ -53,6 +53,7 @@ OP_BIST_CLEAR        = 0x46
 OP_RES_READY         = 0x50
 OP_FIGURE_START      = 0x60
 OP_FIGURE_END        = 0x61
+OP_WINDOW            = 0x62
 OP_END               = 0xFF
 
 # bench costs in core cycles, for the estimates only
@@ -216,26 +217,12 @@ def random_shape(rng, kind):
         dx = 0.5 * length * math.cos(angle)
         dy = 0.5 * length * math.sin(angle)
         return rod(-dx, -dy, dx, dy, rng.uniform(0.7, 2.0))
-    if kind == "ring":
-        outer = rng.uniform(5.0, 10.0)
-        return ring(0, 0, outer - rng.uniform(1.6, 3.0), outer)
     if kind == "u":
         half  = rng.uniform(4.0, 10.0)
         depth = rng.uniform(6.0, 14.0)
         r     = rng.uniform(1.0, 2.0)
         return union(rod(-half, -depth / 2, -half, depth / 2, r), rod(half, -depth / 2, half, depth / 2, r),
                      rod(-half, depth / 2, half, depth / 2, r))
-    if kind == "v":
-        half  = rng.uniform(4.0, 10.0)
-        depth = rng.uniform(6.0, 14.0)
-        r     = rng.uniform(0.8, 1.8)
-        return union(rod(-half, -depth / 2, 0, depth / 2, r), rod(half, -depth / 2, 0, depth / 2, r))
-    if kind == "comb":
-        half  = rng.uniform(6.0, 12.0)
-        depth = rng.uniform(5.0, 10.0)
-        r     = rng.uniform(0.8, 1.4)
-        teeth = [rod(x, -depth / 2, x, depth / 2, r) for x in (-half, 0.0, half)]
-        return union(rod(-half, depth / 2, half, depth / 2, r), *teeth)
     if kind == "pair":
         r1 = rng.uniform(2.0, 6.0)
         r2 = rng.uniform(2.0, 6.0)
@@ -243,39 +230,6 @@ def random_shape(rng, kind):
     if kind == "dot":
         return square(-0.5, -0.5)
     raise ValueError(kind)
-
-
-KINDS = ["disc", "ellipse", "rod", "ring", "u", "v", "comb", "pair", "dot", "disc", "ellipse", "dot"]
-
-
-def place_shapes(rng, width, height, count, forced=()):
-    placed = []
-    boxes  = []
-
-    def free(box):
-        x0, y0, x1, y1 = box
-        for u0, v0, u1, v1 in boxes:
-            if x0 <= u1 + 3 and u0 <= x1 + 3 and y0 <= v1 + 3 and v0 <= y1 + 3:
-                return False
-        return True
-
-    for kind, cx, cy in forced:
-        shape = random_shape(rng, kind).moved(cx, cy)
-        if free(shape.box):
-            placed.append(shape)
-            boxes.append(shape.box)
-    attempts = 0
-    while len(placed) < count and attempts < 20000:
-        attempts += 1
-        shape = random_shape(rng, rng.choice(KINDS))
-        x0, y0, x1, y1 = shape.box
-        cx = rng.uniform(-x0 - 2, width - x1 + 1)
-        cy = rng.uniform(-y0 - 2, height - y1 + 1)
-        shape = shape.moved(cx, cy)
-        if free(shape.box):
-            placed.append(shape)
-            boxes.append(shape.box)
-    return placed
 
 
 # --------------------------------------------------------------------------
@@ -452,6 +406,10 @@ class Case:
         stream_cycles, drain = self.account(words, timing)
         self.cycles += stream_cycles + drain
         return timing
+
+    # Start (0) and end (1) of the power window, printed by the bench
+    def mark(self, edge):
+        self.step(OP_WINDOW, edge)
 
     def end(self):
         self.step(OP_END)
@@ -635,12 +593,71 @@ def finish(case, status=0x01, hist=True, dropped_exact=True):
 # Scenes
 # --------------------------------------------------------------------------
 
-def workload_image(seed, width=1024, height=40, count=90):
+# Dense scene: columns of particles stacked one below the other, each
+# column one particle wide and one clear pixel from its neighbours, so every
+# column keeps a label open on nearly every line. Wide columns hold the
+# shapes that merge (U, V, comb, ring). The frame cuts the columns at its
+# top and bottom, and the first and last columns touch the line ends.
+def dense_column_shape(rng, kind, left, top, width, height):
+    right  = left + width
+    bottom = top + height
+    middle = left + width / 2.0
+    if kind == "rod":
+        lean = rng.uniform(-0.4, 0.4)
+        r = min(rng.uniform(0.8, 1.3), width / 2.0 - abs(lean))
+        return rod(middle - lean, top + r, middle + lean, bottom - r, r)
+    if kind == "ellipse":
+        return ellipse(middle, top + height / 2.0, height / 2.0, min(width / 2.0, rng.uniform(1.0, 1.8)), math.pi / 2)
+    if kind == "disc":
+        radius = min(width, height) / 2.0
+        return disc(middle, top + radius, radius)
+    if kind == "dot":
+        return square(int(middle), int(top + 0.5))
+    if kind == "u":
+        r = 0.8
+        return union(rod(left + r, top + r, left + r, bottom - r, r), rod(right - r, top + r, right - r, bottom - r, r),
+                     rod(left + r, bottom - r, right - r, bottom - r, r))
+    if kind == "v":
+        r = 0.8
+        return union(rod(left + r, top + r, middle, bottom - r, r), rod(right - r, top + r, middle, bottom - r, r))
+    if kind == "comb":
+        r = 0.7
+        teeth = [rod(x, top + r, x, bottom - r, r) for x in (left + r, middle, right - r)]
+        return union(rod(left + r, bottom - r, right - r, bottom - r, r), *teeth)
+    if kind == "ring":
+        outer = min(width, height) / 2.0
+        return ring(middle, top + outer, outer - 1.7, outer)
+    raise ValueError(kind)
+
+
+NARROW_KINDS = ["rod", "rod", "ellipse", "ellipse", "disc", "dot"]
+WIDE_KINDS   = ["u", "v", "comb", "ring"]
+NARROW_LOW   = 2.0
+
+
+def dense_image(seed, width, height, wide_share):
     rng = random.Random(seed)
-    forced = [("disc", 1.0, 10.0), ("ellipse", width - 2.0, 25.0), ("rod", 300.0, 0.5),
-              ("disc", 500.0, height - 1.0), ("u", 700.0, 1.0), ("dot", 0.0, height - 1.0),
-              ("dot", width - 1.0, 0.0), ("pair", 850.0, height - 2.0), ("comb", 120.0, 20.0)]
-    shapes = place_shapes(rng, width, height, count, forced)
+    shapes = []
+    left = 0.0
+    while left < width:
+        wide = rng.random() < wide_share
+        body = rng.uniform(8.0, 11.0) if wide else rng.uniform(NARROW_LOW, NARROW_LOW + 0.5)
+
+        # last column flush with the line end
+        if width - (left + body) < NARROW_LOW + 2.0:
+            left = width - body
+        y = -rng.uniform(0.0, 12.0)
+        while y < height:
+            kind = rng.choice(WIDE_KINDS if wide else NARROW_KINDS)
+            if kind == "dot":
+                tall = 1.0
+            elif kind in ("disc", "ring"):
+                tall = body
+            else:
+                tall = rng.uniform(8.0, 20.0)
+            shapes.append(dense_column_shape(rng, kind, left, y, body, tall))
+            y += tall + rng.uniform(2.0, 2.4)
+        left += body + 2.0
     return render(width, height, shapes, rng)
 
 
@@ -688,11 +705,23 @@ def bars_image(width, height, count=12):
 # Cases
 # --------------------------------------------------------------------------
 
+# The densest scene that keeps 48 labels free (32 below which records drop,
+# and the model's margin), at the full camera rate with the shortest line
+# blanking
 def case_workload():
     case = start("workload")
     case.write(ADDR_IRQ_ENABLE, 0x1)
-    case.send(Stream().frames([workload_image(101)], line_blank=8))
+    image = dense_image(101, 1024, 48, 0.12)
+    runs = [len(model.line_runs(row, model.RESET_CAPTURE & 0x3FF, 0)) for row in image]
+    merges = case.chip.labeler.merges
+    case.mark(0)
+    timing = case.send(Stream().frames([image], line_blank=2))
+    case.mark(1)
+    assert timing.min_free >= model.FREE_LOW + 16 and timing.min_free < model.FREE_LOW + 32
     case.wait_irq()
+    case.notes.append("%d lines, %d particles, %d merges, runs per line %d mean and %d most, %d labels in use at most"
+                      % (len(image), case.chip.particles, case.chip.labeler.merges - merges,
+                         round(sum(runs) / len(runs)), max(runs), model.LABELS - timing.min_free))
     finish(case, status=0x01)
     case.end()
     return case

@@ -20,6 +20,15 @@ odb   = "build/orfs/results/ihp-sg13g2/doorway_pa/$variant/6_final.odb"
 gds   = "build/doorway_pa/$variant/doorway_pa.gds"
 
 # --------------------------------------------------------------------------
+# Power: the dense-scene frame of the workload run, without the histogram
+# read-out that follows it
+# --------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 [[macro]]

@@ -84,6 +84,7 @@ module doorway_pa_tb;
   localparam logic [7:0]  OP_RES_READY         = 8'h50;
   localparam logic [7:0]  OP_FIGURE_START      = 8'h60;
   localparam logic [7:0]  OP_FIGURE_END        = 8'h61;
+  localparam logic [7:0]  OP_WINDOW            = 8'h62;
   localparam logic [7:0]  OP_END               = 8'hFF;
 
   // --------------------------------------------------------------------------
@@ -259,6 +260,7 @@ module doorway_pa_tb;
       OP_RES_READY:         return "RES_READY";
       OP_FIGURE_START:      return "FIGURE_START";
       OP_FIGURE_END:        return "FIGURE_END";
+      OP_WINDOW:            return "WINDOW";
       OP_END:               return "END";
       default:              return $sformatf("op 0x%02h", opcode);
     endcase
@@ -1325,6 +1327,13 @@ module doorway_pa_tb;
 
       OP_FIGURE_END:
         figure_end(step[7:0], longint'(step[39:8]));
+
+      // Power window of sign-off
+      OP_WINDOW:
+        if (argument[0])
+          $display("FIGURE window_end_ns %0d", longint'($realtime));
+        else
+          $display("FIGURE window_start_ns %0d", longint'($realtime));
 
       OP_SPI_READ_MASK:
         fatal("op 0x03 is reserved, SPI_READ_BITS replaces it");
