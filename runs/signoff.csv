@@ -1,8 +1,10 @@
 name,figure,value
 doorway_pa,bench_bist_cycles,10280
-doorway_pa,bench_cycles,128724
+doorway_pa,bench_cycles,174062
 doorway_pa,bench_merge_run_cycles,2.964
 doorway_pa,bench_run_cycles,2
+doorway_pa,bench_window_end_ns,518053
+doorway_pa,bench_window_start_ns,23132
 doorway_pa,cell_area_um2,1.17226e+06
 doorway_pa,core_area_um2,3.90929e+06
 doorway_pa,die_area_um2,7.4708e+06
