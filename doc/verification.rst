@@ -175,6 +175,62 @@ and ``FIGURE window_end_ns`` at the start and end of its pixel stream. The
 the activity for power, so the histogram read-out that follows the frame is
 left out.
 
+2.4 Mutants
+-----------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and runs the testbench on each (section 3). At r10, and again with the
+dense-scene workload, it caught 26 of 30 and 18 of 20, above its bars of 85%
+and 70%. Each of the six survivors was traced in the RTL. None changes a pin
+in a way that the specification fixes, so none can be caught by a run that
+checks the pins against the specification. They are listed below with the
+reason.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run of the testbench reaches it
+   * - ``sram_512x32.sv:132``, ``addr[5]`` stuck at 0 in the bypass fold
+       of ``hist_store``, and ``sram_256x16.sv:133``, the term
+       ``din[i] ^ addr[i % AW]`` inverted in the fold of ``eq_table``
+     - The bypass registers load only in scan modes. In the RTL the chain
+       ends are tie cells until scan stitching, so no chain loads or
+       unloads them through ``pix_data`` and ``res_data``. With
+       ``test_mode`` at 1 their contents reach a pin only through the core
+       logic running on bypass data, and the data, address and enables at
+       a wrapper in each such cycle are not specified, so no pin value can
+       be predicted. The scan simulation (section 4.1) shifts and captures
+       these registers on the netlist.
+   * - ``label_pool.sv:57``, ``HELD_NEW`` read as ``HELD_OLD`` where the
+       frame end frees held labels
+     - No label is held when the frame end frees them. A merge happens only
+       on a run, and the LINE_END of the frame's last line and the line-end
+       work that FRAME_END does first each age every held label by one
+       line, so all of them are free before the frame end acts. No run
+       takes the branch, the workload's merges on the frame's last lines
+       included (coverage lists the line).
+   * - ``projection_lane.sv:43``, ``bank_men`` of bank 5 never reset, and
+       ``feret_statistics.sv:665``, ``store_men`` never reset
+     - Without its reset the register still loads its next value on every
+       ``clk`` edge, which is 0 while the logic in front of it is in reset.
+       It differs only up to the first edge after the reset is asserted,
+       and at that edge the macro's write and read enables are already 0,
+       so the macro makes no access. Its only other load, the scan bypass
+       register, is held in reset at the same time.
+   * - ``spi_config.sv:342``, the request test of the settings transfer
+       stuck at 1
+     - The transfer registers then follow CAPTURE and CONTROL every second
+       core cycle instead of holding the values loaded for a request. The
+       handshake still completes once for each request, and the capture
+       unit loads a whole copy at one ``pix_clk`` edge, so in simulation the
+       only effect is that a write can reach a frame a few pixel clocks
+       sooner. The specification makes a write take effect after 32 pixel
+       clocks of frame blanking and leaves a shorter interval open, so no
+       check drawn from it tells the two apart. The values held stable
+       matter only with real delays across the crossing.
+
 3 Sign-off
 ==========
 
