@@ -209,8 +209,9 @@ reason.
        on a run, and the LINE_END of the frame's last line and the line-end
        work that FRAME_END does first each age every held label by one
        line, so all of them are free before the frame end acts. No run
-       takes the branch, the workload's merges on the frame's last lines
-       included (coverage lists the line).
+       takes the branch, although the workload merges four times on its
+       last line and six times on the line before (coverage lists the
+       line).
    * - ``projection_lane.sv:43``, ``bank_men`` of bank 5 never reset, and
        ``feret_statistics.sv:665``, ``store_men`` never reset
      - Without its reset the register still loads its next value on every

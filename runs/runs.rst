@@ -135,3 +135,13 @@ says otherwise. Area is standard-cell area without fill.
      - not run
      - 1.18
      - r11_timing_eco.rst
+   * - r12 dense-scene workload
+     - 574a084 on the r10 database
+     - power and IR drop only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.17 (r10)
+     - r12_dense_workload_power.rst

@@ -47,7 +47,7 @@ items only. `make signoff` still judges the flow's database.
 | Utilization | 53% | 53.51% (standard cells and macros over the core) | r10, own check | met |
 | Die | south edge sets the width, depth from 53% | 3523.00 x 2120.58 um; at exactly 53%: 3523.00 x 2133.97 um, 7,517,961 um2 | r10, own check | proposed for freeze |
 | Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 822 to 823 flops, one lockup latch each; shift, capture and `rst_n`-pulse simulation of the final netlist passes | r10, own checks | met |
-| Static IR drop, workload | 1.6% at the workload's power (2% at 1.25 times) | VDD 0.54%, VSS 0.47% at the workload's power | r10, sign-off | met |
+| Static IR drop, workload | 1.6% at the workload's power (2% at 1.25 times) | VDD 0.63%, VSS 0.54% at 100.8 mW, the dense-scene frame's power (VDD 0.54%, VSS 0.47% with the old workload at r10) | r12, 574a084 on the r10 database, power and ir items | met |
 | Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.36%, VSS 1.31% at 144 mW | r10, own check | met |
 | Clock tree | macros ahead of the registers; fanout 8 | SRAMs lead the `clk` register mean by 1.16 to 1.28 ns (slow) and 0.46 to 0.55 ns (fast); clk skew 1.75 ns slow | r10, own check | built; skew open |
 | DRC, LVS, antennas, density | clean | DRC pass: no marker in the main deck, wells, density or extra rules (928 Pad.fR at the kit's bond pads, inside black-box cells, noted and not counted); LVS pass; antennas pass | r10, 6211484, sign-off | met |
