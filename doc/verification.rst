@@ -180,8 +180,8 @@ left out.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and runs the testbench on each (section 3). At r10, and again with the
-dense-scene workload, it caught 26 of 30 and 18 of 20, above its bars of 85%
-and 70%. Each of the six survivors was traced in the RTL. None changes a pin
+dense-scene workload of 574a084 (``make mutants``), it caught 26 of 30 and 18
+of 20, above its bars of 85% and 70%. Each of the six survivors was traced in the RTL. None changes a pin
 in a way that the specification fixes, so none can be caught by a run that
 checks the pins against the specification. They are listed below with the
 reason.
@@ -201,8 +201,9 @@ reason.
        ``test_mode`` at 1 their contents reach a pin only through the core
        logic running on bypass data, and the data, address and enables at
        a wrapper in each such cycle are not specified, so no pin value can
-       be predicted. The scan simulation (section 4.1) shifts and captures
-       these registers on the netlist.
+       be predicted. The scan simulation (section 4.1) shifts these
+       registers on the netlist and checks their capture against the
+       netlist's own logic, not against the fold as specified.
    * - ``label_pool.sv:57``, ``HELD_NEW`` read as ``HELD_OLD`` where the
        frame end frees held labels
      - No label is held when the frame end frees them. A merge happens only
