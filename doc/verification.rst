@@ -77,10 +77,19 @@ The runs are selected by ``+test`` and listed below.
    * - Run
      - Covers
    * - ``workload``
-     - One 1,024 x 40 frame of 90 rendered shapes of every kind (81
-       particles), some on each edge of the frame and two in its corners.
-       Every record, the counters and the histograms. Its activity gives
-       the power of sign-off.
+     - One dense-scene frame at the full camera rate: 48 lines of 1,024
+       pixels, two pixels a 20 ns ``pix_clk`` and line blanking of 2 pixel
+       clocks. Columns of rendered particles, one clear pixel apart, fill
+       the whole line from the first pixel to the last and are cut by the
+       frame's top and bottom. Wide columns hold U, V, comb and ring shapes,
+       whose arms merge. The frame holds 920 particles and 84 merges, with
+       183 runs per line on average and 201 at most. At most 201 labels are
+       in use at once (open, held after a merge, or closed and waiting for
+       the results bus). The generator requires the fewest free labels to
+       lie from 48 to 63, which is as dense as the labels allow without a
+       dropped record (32 free, and the model's margin of 16). Every record,
+       the counters and the histograms are checked. The activity between
+       the run's two window figures gives the power of sign-off.
    * - ``throughput``
      - Frames of 4 and 14 lines of 200 one-pixel vertical stripes, with the
        pixel clock shortened so that the run FIFO keeps the accumulator
@@ -160,7 +169,69 @@ the fixed latency cancels.
 
 Sign-off reads them as ``bench_run_cycles``, ``bench_merge_run_cycles`` and
 ``bench_bist_cycles``, and the ``FIGURE cycles`` line of ``workload`` as
-``bench_cycles``.
+``bench_cycles``. The ``workload`` run also prints ``FIGURE window_start_ns``
+and ``FIGURE window_end_ns`` at the start and end of its pixel stream. The
+``[power]`` table of ``signoff/doorway_pa.toml`` takes them as the window of
+the activity for power, so the histogram read-out that follows the frame is
+left out.
+
+2.4 Mutants
+-----------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and runs the testbench on each (section 3). At r10, and again with the
+dense-scene workload of 574a084 (``make mutants``), it caught 26 of 30 and 18
+of 20, above its bars of 85% and 70%. Each of the six survivors was traced in the RTL. None changes a pin
+in a way that the specification fixes, so none can be caught by a run that
+checks the pins against the specification. They are listed below with the
+reason.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run of the testbench reaches it
+   * - ``sram_512x32.sv:132``, ``addr[5]`` stuck at 0 in the bypass fold
+       of ``hist_store``, and ``sram_256x16.sv:133``, the term
+       ``din[i] ^ addr[i % AW]`` inverted in the fold of ``eq_table``
+     - The bypass registers load only in scan modes. In the RTL the chain
+       ends are tie cells until scan stitching, so no chain loads or
+       unloads them through ``pix_data`` and ``res_data``. With
+       ``test_mode`` at 1 their contents reach a pin only through the core
+       logic running on bypass data, and the data, address and enables at
+       a wrapper in each such cycle are not specified, so no pin value can
+       be predicted. The scan simulation (section 4.1) shifts these
+       registers on the netlist and checks their capture against the
+       netlist's own logic, not against the fold as specified.
+   * - ``label_pool.sv:57``, ``HELD_NEW`` read as ``HELD_OLD`` where the
+       frame end frees held labels
+     - No label is held when the frame end frees them. A merge happens only
+       on a run, and the LINE_END of the frame's last line and the line-end
+       work that FRAME_END does first each age every held label by one
+       line, so all of them are free before the frame end acts. No run
+       takes the branch, although the workload merges four times on its
+       last line and six times on the line before (coverage lists the
+       line).
+   * - ``projection_lane.sv:43``, ``bank_men`` of bank 5 never reset, and
+       ``feret_statistics.sv:665``, ``store_men`` never reset
+     - Without its reset the register still loads its next value on every
+       ``clk`` edge, which is 0 while the logic in front of it is in reset.
+       It differs only up to the first edge after the reset is asserted,
+       and at that edge the macro's write and read enables are already 0,
+       so the macro makes no access. Its only other load, the scan bypass
+       register, is held in reset at the same time.
+   * - ``spi_config.sv:342``, the request test of the settings transfer
+       stuck at 1
+     - The transfer registers then follow CAPTURE and CONTROL every second
+       core cycle instead of holding the values loaded for a request. The
+       handshake still completes once for each request, and the capture
+       unit loads a whole copy at one ``pix_clk`` edge, so in simulation the
+       only effect is that a write can reach a frame a few pixel clocks
+       sooner. The specification makes a write take effect after 32 pixel
+       clocks of frame blanking and leaves a shorter interval open, so no
+       check drawn from it tells the two apart. The values held stable
+       matter only with real delays across the crossing.
 
 3 Sign-off
 ==========
@@ -190,7 +261,8 @@ below.
        budgets, and every exception with its reason.
    * - layout
      - Placement, macros, supply grid, routing, antennas, power of the
-       ``workload`` run and its static IR drop (1.6%).
+       dense-scene frame of the ``workload`` run and its static IR drop
+       (1.6%).
    * - decks
      - DRC and LVS of the GDS with the kit's decks.
    * - project

@@ -29,6 +29,15 @@ gds   = "build/doorway_pa/$variant/doorway_pa.gds"
 extra_rules = false
 
 # --------------------------------------------------------------------------
+# Power: the dense-scene frame of the workload run, without the histogram
+# read-out that follows it
+# --------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 [[macro]]
