@@ -123,7 +123,7 @@ foreach iterm [$pixel_pad getITerms] {
 # Other roots on the clk pad
 foreach iterm [$clock_pad getITerms] {
   set root [$iterm getInst]
-  if {[$iterm isOutputSignal] || $root in $macro_roots} {
+  if {[$iterm isOutputSignal] || $root in $macro_roots || $root eq $scan_leg_buffer} {
     continue
   }
   if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
