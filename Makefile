@@ -297,6 +297,13 @@ ir-bist-fails:
 	  IR_DIR=$(abspath $(BUILD))/ir_bist_bad openroad -exit -no_splash flow/ir_bist.tcl > $(OWN_LOG) 2>&1; \
 	  test $$? -eq 1 && grep -q 'IR FAIL VDD' $(OWN_LOG)
 
+# Slack of the one-cycle macro loops at the slow corner, enables included
+.PHONY: loop-report
+
+loop-report:
+	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(VIEWS_DIR)/doorway_pa_slow.spef \
+	  openroad -exit -no_splash flow/report_loops.tcl
+
 # --------------------------------------------------------------------------
 # Simulations of the final netlist
 # --------------------------------------------------------------------------
