@@ -265,8 +265,14 @@ utilization-fails:
 	  test $$? -eq 1 && grep -q 'UTILIZATION FAIL' $(OWN_LOG)
 
 # Insertion delay, skew, macro lead and port registers, one corner a session
+# The clk tree is designed to a register skew of a tenth of the period
+# (0.87 ns) at both corners, the gated lane branches included, with every
+# SRAM ahead of the register mean
+CLK_MAX_SKEW_NS ?= 0.87
+
 clock-report:
-	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) openroad -exit -no_splash flow/report_clocks.tcl
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLK_MAX_SKEW_NS=$(CLK_MAX_SKEW_NS) \
+	  openroad -exit -no_splash flow/report_clocks.tcl
 
 clock-report-fails:
 	CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_CORNER=slow \

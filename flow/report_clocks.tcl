@@ -3,9 +3,10 @@
 # ==========================================================================
 
 # CLOCK_DB names a database with a built tree. CLOCK_SPEF, CLOCK_SDC,
-# CLOCK_CORNER, MAX_SKEW_NS, MAX_INSERTION_NS and MIN_MACRO_LEAD_NS are
-# optional. Without CLOCK_CORNER the script runs itself once per corner,
-# because latencies of two corners loaded together mix in one session.
+# CLOCK_CORNER, MAX_SKEW_NS, CLK_MAX_SKEW_NS (clk alone), MAX_INSERTION_NS
+# and MIN_MACRO_LEAD_NS are optional. Without CLOCK_CORNER the script runs
+# itself once per corner, because latencies of two corners loaded together
+# mix in one session.
 
 set script_dir [file dirname [file normalize [info script]]]
 set corners    {slow fast}
@@ -180,10 +181,11 @@ array set port_found {camera 0 res_ready 0 results 0}
 # --------------------------------------------------------------------------
 
 set max_skew      [setting MAX_SKEW_NS ""]
+set clk_max_skew  [setting CLK_MAX_SKEW_NS ""]
 set max_insertion [setting MAX_INSERTION_NS ""]
 set min_lead      [setting MIN_MACRO_LEAD_NS 0.0]
 set failures      {}
-foreach limit [list $max_skew $max_insertion $min_lead] {
+foreach limit [list $max_skew $clk_max_skew $max_insertion $min_lead] {
   if {$limit ne "" && ![string is double -strict $limit]} {
     stop "limit $limit is not a number"
   }
@@ -269,6 +271,9 @@ foreach clock_name {clk pix_clk tck res_clk_div} {
 
   if {$max_skew ne "" && $skew > $max_skew} {
     lappend failures [format "%s skew %.3f ns over %s ns" $clock_name $skew $max_skew]
+  }
+  if {$clock_name eq "clk" && $clk_max_skew ne "" && $skew > $clk_max_skew} {
+    lappend failures [format "%s skew %.3f ns over %s ns" $clock_name $skew $clk_max_skew]
   }
   if {$max_insertion ne "" && $high > $max_insertion} {
     lappend failures [format "%s insertion %.3f ns over %s ns" $clock_name $high $max_insertion]
