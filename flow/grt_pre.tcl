@@ -17,3 +17,16 @@ source [file join [file dirname [info script]] set_rc.tcl]
 
 # Size-1 buffers left long nets over the slew limit once extracted (r10)
 set_dont_use sg13g2_buf_1
+
+# The reset synchronizers' nets were held through the tree and hold repair
+# (cts_post.tcl). rst_n's own net is one of them and crosses the die, so
+# antenna repair must be free to add a diode to it (ODB-0373 otherwise).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_core.u_clocks.u_*_reset.stage* [$inst getName]]} {
+    continue
+  }
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"} {
+    [$reset_pin getNet] setDoNotTouch 0
+  }
+}
