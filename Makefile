@@ -117,6 +117,10 @@ $(FLOW_RESULTS)/6_final.gds:
 # that session cannot see, so it is not run.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
 ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
+# Capture-mode hold on SCE needs 1.23 ns at the slow corner and 0.68 ns
+# at the fast one, and shift-mode hold from res_ready 0.76 and 0.35 ns
+ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 ECO_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_WORK=$(ECO_RESULTS) \
               ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 
@@ -125,7 +129,8 @@ eco: $(ECO_GDS)
 $(ECO_RESULTS)/eco_1_func.odb: $(FINAL_GDS) flow/eco_timing.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
-	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" \
+	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" \
+	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl

@@ -73,6 +73,54 @@ remove_fillers
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 
+# Test-mode hold at the two test inputs. Global routing's setup repair
+# of the functional mode rebuffered scan_en's tree faster and took hold
+# cells off res_ready, which left capture-mode hold on every SCE pin 1.23 ns
+# short and shift-mode hold from res_ready 0.76 ns short at the slow corner
+# (r15 before the ECO). scan_en is held at 0 in func and bist, so delay in
+# its trunk costs no functional path. res_ready's chain sits behind the
+# held cell at its pad, on its own paths only.
+proc insert_delay_chain {block net masters prefix} {
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set iterm
+  }]
+  set driver_box [[lindex [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set iterm
+  }] 0] getBBox]
+  set source $net
+  set index 0
+  foreach master $masters {
+    set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$index"]
+    set output [odb::dbNet_create $block "${prefix}_${index}_out"]
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $output
+    $cell setLocation [$driver_box xMin] [$driver_box yMin]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    set source $output
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts "eco_timing: [llength $masters] delay cells ahead of [llength $loads] loads of [$net getName]"
+}
+
+if {"scan_hold" in $steps} {
+  set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+  insert_delay_chain $block $scan_enable $::env(ECO_SCAN_EN_CELLS) scan_en_hold
+  set ready [$block findNet ready_hold_delay_out]
+  if {$ready eq "NULL"} {
+    error "eco_timing: no net ready_hold_delay_out"
+  }
+  insert_delay_chain $block $ready $::env(ECO_READY_CELLS) ready_hold
+  estimate_parasitics -placement
+  report_checks -from [get_ports res_ready] -path_delay max -format end
+}
+
 # Sizing and pin swaps only. New nets get no wire estimate on a routed
 # database (EST-0027), and rebuffering stops on the global routes of a
 # net that keeps its detailed wires (RSZ-0074).
