@@ -98,6 +98,10 @@ proc insert_delay_chain {block net masters prefix} {
     [$cell findITerm X] connect $output
     $cell setLocation [$driver_box xMin] [$driver_box yMin]
     $cell setPlacementStatus PLACED
+
+    # global_connect skips held cells, so supplies come first
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
     $cell setDoNotTouch 1
     set source $output
     incr index
@@ -117,8 +121,6 @@ if {"scan_hold" in $steps} {
     error "eco_timing: no net ready_hold_delay_out"
   }
   insert_delay_chain $block $ready $::env(ECO_READY_CELLS) ready_hold
-  estimate_parasitics -placement
-  report_checks -from [get_ports res_ready] -path_delay max -format end
 }
 
 # Sizing and pin swaps only. New nets get no wire estimate on a routed
