@@ -12,8 +12,8 @@ with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
 interrupt, the test pins and the core supplies take the other edges. The
 pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
 the test specification (``doc/test.rst``) the production test. Figures
-marked r10 come from run r10 (``runs/r10_clean_rebuild_sign_off.rst``) and
-will change with the database of record.
+marked r15 come from the release run of the database of record
+(``runs/r15_release_1_0.rst``).
 
 1 Board
 =======
@@ -219,12 +219,13 @@ HIST_CLEAR.
 6 Power
 =======
 
-The power and the static IR drop of run r10 are given below for the
-dense-scene workload and for the BIST run, in which every macro is
-accessed in every core cycle. Both drops stay under the specification's
-2% at 1.25 times the power, which is 1.6% at the simulated power.
+The power and the static IR drop of the release database (run r15) are
+given below for the dense-scene workload and for the BIST run, in which
+every macro is accessed in every core cycle. Both drops stay under the
+specification's 2% at 1.25 times the power, which is 1.6% at the
+simulated power.
 
-.. list-table:: Power and IR drop, run r10
+.. list-table:: Power and IR drop, run r15
    :header-rows: 1
 
    * - Case
@@ -234,17 +235,17 @@ accessed in every core cycle. Both drops stay under the specification's
      - Taken at
      - Source
    * - Dense-scene workload
-     - 72.8 mW
+     - 100.9 mW (typical corner)
+     - 0.63%
      - 0.54%
-     - 0.47%
      - the simulated power
-     - r10 sign-off
+     - r15 sign-off
    * - BIST run, all 11 macros
-     - 115.27 mW
-     - 1.36%
-     - 1.31%
-     - 1.25 times the power (144.1 mW)
-     - r10, ``make ir-bist``
+     - 115.38 mW (slow corner)
+     - 1.49%
+     - 1.32%
+     - 1.25 times the power (144.2 mW)
+     - r15, ``make ir-bist``
 
 The BIST run is the worse case for the supply. A BIST destroys the memory contents,
 so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.

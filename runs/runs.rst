@@ -145,3 +145,43 @@ says otherwise. Area is standard-cell area without fill.
      - not run
      - 1.17 (r10)
      - r12_dense_workload_power.rst
+   * - r13 closure trials a and b
+     - 9a7bb58, e34b58e on the r10 placement
+     - global routing (not routed)
+     - -1.07 and -0.90 at global routing, false misses on res_ready
+     - not timed at sign-off
+     - not signed off
+     - not run
+     - not run
+     - not measured
+     - r13_closure_trials.rst
+   * - r14 release, first attempt
+     - a6260ff, empty build folder
+     - stopped in global routing (ODB-0373 in antenna repair)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - r15_release_1_0.rst
+   * - r15 release 1.0, flow database
+     - 9617aca, continued from r14's build folder
+     - GDS, timing, clock and electrical sign-off
+     - -0.256 (53 endpoints)
+     - -4.90
+     - -0.018 fast func (1); -1.23 slow capture (379)
+     - 0
+     - not run on this database
+     - 1.18
+     - r15_release_1_0.rst
+   * - r15 release 1.0, ECO database of record
+     - c87065b
+     - ECO GDS, whole sign-off
+     - -0.273 (41 endpoints)
+     - -2.55
+     - -0.019 fast func (1); -0.343 slow shift and capture (14)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.18
+     - r15_release_1_0.rst
