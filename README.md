@@ -26,8 +26,9 @@ release run r15 (`runs/r15_release_1_0.rst`) gave SIGNOFF OPEN, with every
 failure under a row of `signoff/pending`. The run built the chip from an
 empty build folder with `make signoff NUM_CORES=10`, but not in one
 uninterrupted run of one commit: it stopped twice on faults of the flow,
-and was continued in the same build folder at the commits that mended
-them (the record lists each step). The extra rules of the kit's DRC deck
+and was continued in a copy of its build folder at the commits that
+mended them, with no stage keeping a result of other inputs (the record
+lists each step). The extra rules of the kit's DRC deck
 are left out of the release run, as a sign-off release of over 10,000
 cells does; they last ran in r10 and found no marker.
 
@@ -45,15 +46,15 @@ Every figure below is from r15 unless the row names another run.
 | Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | 6 pins over the slew limit at slow (worst a bank's write-data pin, 1.06 ns against 0.595 ns); one register output 310 fF against 300 fF; the SPI and JTAG pads pass | r15, c87065b, sign-off | open |
 | Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r15, c87065b, sign-off | met |
 | Signal layers | Metal1 to Metal5 | 57,773 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r15, c87065b, own check | met by own check, sign-off item listed as a tool fault |
-| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s cycles | r15, c87065b, bench | met |
-| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s cycles | r15, c87065b, bench | met |
+| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r15, c87065b, bench | met |
+| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r15, c87065b, bench | met |
 | BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r15, c87065b, bench and own check | met |
 | Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs on RTL; gatesim 22 of 22 (synthesized and final netlists, four initial states each) | r15, c87065b, sign-off | met |
 | Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r15, c87065b, sign-off | met |
 | Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors and why no port-level test reaches them are in `doc/verification.rst` | r15, c87065b, sign-off | met |
 | Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r15, c87065b, sign-off | met |
 | Cells | about 31,000 (DIRECTIONS 12 to 18) | 45,858 logic cells at DIRECTIONS 12 (no ABC buffers) | r15, c87065b, sign-off | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 53.72%: 1,180,378 um2 of cells and 919,551 um2 of macros over 3,909,290 um2 of core (standard cells and macros over the core) | r15, c87065b, own check | met (53% within 1 point) |
+| Utilization | 53% | 53.72%: 1,180,378 um2 of cells and 919,551 um2 of macros over 3,909,290 um2 of core | r15, c87065b, own check | met (53% within 1 point) |
 | Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2120.58 um, 7,470,803 um2; at exactly 53% the final cells would need 3523.00 x 2139.43 um (7,537,222 um2) | r15, c87065b, sign-off | met |
 | Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes, with a position code on all 8,228 scan registers and 0 bits unknown after either capture | r15, c87065b, own checks | met |
 | Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.63%, VSS 0.54% at 100.9 mW (dense-scene frame, typical corner) | r15, c87065b, sign-off | met |
