@@ -2,9 +2,9 @@
 .. r13_closure_trials.rst : clock and repair trials on the r10 placement
 .. ==========================================================================
 
-==============================================
+================================================
 r13 Clock and repair trials on the r10 placement
-==============================================
+================================================
 
 The closure changes were first run from the clock tree on, on a copy of
 the r10 placement (``3_place.odb`` of 6211484), with ``NUM_CORES=8``. Two
