@@ -109,12 +109,15 @@ $(FLOW_RESULTS)/6_final.gds:
 
 .PHONY: eco
 
-# Setup and hold repair of the functional mode at the slow corner on
-# extracted parasitics (eco_timing.tcl), one detailed route of every
-# signal net (eco_route.tcl), the flow's final report and GDS, seal ring
-# and fill. A round of capture-mode hold repair cleared the res_ready hold
-# misses but put 214 results record registers over setup in func, which
-# that session cannot see, so it is not run.
+# One extraction of the routed chip (eco_session.tcl), timed in each test
+# mode and at each corner for the hold and clock slew misses that the
+# repair round should mend (eco_analyse.tcl). The round itself
+# (eco_timing.tcl) runs in func at the slow corner: delay on hold paths,
+# buffers on long wires and at clock pins, setup and hold repair. Then one
+# detailed route of every signal net (eco_route.tcl), the flow's final
+# report and GDS, seal ring and fill. A round of capture-mode hold repair
+# cleared the res_ready hold misses but put 214 results record registers
+# over setup in func, which that session cannot see, so it is not run.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
 ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
 # Capture-mode hold on SCE needs 1.23 ns at the slow corner and 0.68 ns
@@ -123,14 +126,30 @@ ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3
 ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 ECO_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_WORK=$(ECO_RESULTS) \
               ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
+ECO_ANALYSIS      = $(foreach run,$(ECO_ANALYSIS_RUNS),$(ECO_RESULTS)/analysis_$(run).txt)
+# Clock pin slew is held to 150 ps at the typical corner
+ECO_CLOCK_SLEW    = 0.14
 
 eco: $(ECO_GDS)
 
-$(ECO_RESULTS)/eco_1_func.odb: $(FINAL_GDS) flow/eco_timing.tcl
+$(ECO_RESULTS)/nominal.spef: $(FINAL_GDS) flow/eco_session.tcl
 	mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_session.tcl RUN_LOG_NAME_STEM=eco_0_extract \
+	  ECO_MODE=func ECO_CORNER=typ ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/analysis_%.txt: $(ECO_RESULTS)/nominal.spef flow/eco_analyse.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_0_$* \
+	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
+
+$(ECO_RESULTS)/eco_1_func.odb: $(ECO_ANALYSIS) flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS)" ECO_HOLD_SKIP="scan_en res_ready" \
+	  ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl

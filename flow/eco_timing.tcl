@@ -6,48 +6,11 @@
 # leaves global routing guides for the nets that it changed. The flow's
 # own repair sees global routing estimates, which read the lane record
 # paths about 2 ns better than extraction does.
-set corner $::env(ECO_CORNER)
-set mode   $::env(ECO_MODE)
-set steps  $::env(ECO_STEPS)
+set steps $::env(ECO_STEPS)
 
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-
-read_db $::env(ECO_INPUT_DB)
-read_sdc [file join [file dirname [info script]] constraints $mode.sdc]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-# --------------------------------------------------------------------------
-# Parasitics
-# --------------------------------------------------------------------------
-
-# The kit's extraction rules are nominal only. The slow corner takes their
-# capacitance times 1.12 and the fast corner times 0.88, as sign-off does,
-# through the SPEF's capacitance unit.
-set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set nominal_spef $::env(ECO_WORK)/${mode}_${corner}_nominal.spef
-set corner_spef  $::env(ECO_WORK)/${mode}_${corner}.spef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $nominal_spef
-
-set input  [open $nominal_spef r]
-set output [open $corner_spef w]
-while {[gets $input line] >= 0} {
-  if {[string match {\*C_UNIT *} $line]} {
-    set line "*C_UNIT $capacitance_scale PF"
-  }
-  puts $output $line
-}
-close $input
-close $output
-file delete $nominal_spef
-
-read_spef $corner_spef
 
 puts "eco_timing: $mode at $corner, before"
 report_worst_slack -max
@@ -66,12 +29,275 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Plans on the unchanged database
+# --------------------------------------------------------------------------
+
+# Every insertion below is decided before the first change, while every
+# net still has its extracted parasitics.
+proc pin_location {pin} {
+  if {[$pin is_top_level_port]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc pin_distance {first second} {
+  lassign [pin_location $first] x1 y1
+  lassign [pin_location $second] x2 y2
+  expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}
+}
+
+proc net_driver {pin} {
+  lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0
+}
+
+proc on_pad_or_macro {pin} {
+  if {[$pin is_top_level_port]} {
+    return 1
+  }
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  expr {[$master isPad] || [$master isBlock]}
+}
+
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+set analysis {}
+foreach file $::env(ECO_ANALYSIS) {
+  set input [open $file r]
+  while {[gets $input line] >= 0} {
+    lappend analysis $line
+  }
+  close $input
+}
+
+# Hold misses of every mode and corner. Delay goes on the first pin back
+# from the endpoint whose functional setup slack at the slow corner can
+# carry it, so that a test-mode path is mended where no functional path
+# passes when it can be. The delay options hold the cells' least delay at
+# 6 fF and a 0.1 ns input slew from the kit's Liberty, times 0.85 for the
+# early derate and the wire, and their greatest delay at the slow corner
+# times 1.25. Paths from scan_en and res_ready are left to the delay in
+# their own trunks (scan_hold below).
+set hold_options {
+  {sg13g2_dlygate4sd1_1}                                           0.210 0.066 0.344
+  {sg13g2_dlygate4sd2_1}                                           0.277 0.095 0.450
+  {sg13g2_dlygate4sd3_1}                                           0.522 0.186 0.804
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}                      0.732 0.252 1.148
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}                      1.044 0.372 1.608
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} 1.566 0.558 2.412
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_need  [dict create]
+set hold_pins  [dict create]
+set hold_worst [dict create]
+foreach entry $analysis {
+  if {[lindex $entry 0] ne "hold"} {
+    continue
+  }
+  lassign $entry kind entry_corner slack start pins
+  if {$entry_corner eq "typ" || $start in $::env(ECO_HOLD_SKIP)} {
+    continue
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set endpoint [lindex $pins 0]
+  set need [expr {$hold_margin - $slack}]
+  set key [list $endpoint $entry_corner]
+  if {![dict exists $hold_need $key] || [dict get $hold_need $key] < $need} {
+    dict set hold_need $key $need
+  }
+  if {![dict exists $hold_worst $endpoint] || [dict get $hold_worst $endpoint] > $slack} {
+    dict set hold_worst $endpoint $slack
+    dict set hold_pins $endpoint $pins
+  }
+}
+
+set hold_plan [dict create]
+dict for {endpoint pins} $hold_pins {
+  set slow_need 0
+  set fast_need 0
+  if {[dict exists $hold_need [list $endpoint slow]]} {
+    set slow_need [dict get $hold_need [list $endpoint slow]]
+  }
+  if {[dict exists $hold_need [list $endpoint fast]]} {
+    set fast_need [dict get $hold_need [list $endpoint fast]]
+  }
+  set choice -1
+  set index 0
+  foreach {masters slow_delay fast_delay setup_cost} $hold_options {
+    if {$slow_delay >= $slow_need && $fast_delay >= $fast_need} {
+      set choice $index
+      break
+    }
+    incr index
+  }
+  if {$choice < 0} {
+    puts "eco_timing: hold at $endpoint needs $slow_need ns slow, $fast_need ns fast, more than any option"
+    set choice [expr {[llength $hold_options] / 4 - 1}]
+  }
+  set setup_cost [lindex $hold_options [expr {$choice * 4 + 3}]]
+  set placed 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {[on_pad_or_macro $pin]} {
+      continue
+    }
+    if {[setup_slack $pin] >= $setup_cost + $::env(ECO_SETUP_MARGIN)} {
+      if {![dict exists $hold_plan $name] || [dict get $hold_plan $name] < $choice} {
+        dict set hold_plan $name $choice
+      }
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    puts "eco_timing: hold at $endpoint left, no pin on its path has setup slack for the delay"
+  }
+}
+
+# Slew at macro inputs and capacitance at cell outputs. A long wire gets
+# a buffer beside its driver, which then drives only the near loads.
+set far_um $::env(ECO_FAR_UM)
+set drive_plan [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName /]]
+    if {$pin eq "NULL" || [get_property $pin is_clock] eq "1"} {
+      continue
+    }
+    set driver [net_driver $pin]
+    if {$driver eq "" || [on_pad_or_macro $driver]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} {
+      dict lappend drive_plan [get_full_name $driver] [get_full_name $pin]
+    }
+  }
+}
+
+# Register outputs are held below their 300 fF limit (sg13g2_sdfrbp_1)
+# with room for the longer wires that the full route of the round gives.
+foreach driver [all_registers -output_pins] {
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net in {"" NULL} || [$net capacitance [sta::cmd_scene] max] * 1e12 < $::env(ECO_REGISTER_PF)} {
+    continue
+  }
+  set name [get_full_name $driver]
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[pin_distance $driver $load] > $far_um} {
+      lappend far [get_full_name $load]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "eco_timing: capacitance at $name left, no load beyond $far_um um"
+  } elseif {[setup_slack $driver] < $::env(ECO_DRIVE_SETUP)} {
+    puts "eco_timing: capacitance at $name left, [setup_slack $driver] ns of setup slack"
+  } else {
+    dict set drive_plan $name $far
+  }
+}
+
+# Clock slew at register and macro clock pins: a buffer at the pin
+set clock_plan {}
+foreach entry $analysis {
+  if {[lindex $entry 0] eq "clock_slew" && [lindex $entry 3] ni $clock_plan} {
+    lappend clock_plan [lindex $entry 3]
+  }
+}
+
+puts "eco_timing: [dict size $hold_plan] hold pins, [dict size $drive_plan] long wires,\
+  [llength $clock_plan] clock pins"
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
 remove_fillers
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
+
+# A chain of cells between a net and some of its loads, placed at a point
+# and held against later repair. global_connect skips held cells, so
+# supplies come first.
+proc insert_chain {block net loads masters prefix x y} {
+  set source $net
+  set index 0
+  foreach master $masters {
+    set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$index"]
+    set output [odb::dbNet_create $block "${prefix}_${index}_out"]
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
+    $cell setDoNotTouch 1
+    set source $output
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+}
+
+set plan [open $::env(ECO_WORK)/eco_plan.txt w]
+
+set index 0
+dict for {name choice} $hold_plan {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set masters [lindex $hold_options [expr {$choice * 4}]]
+  lassign [pin_location [get_pins $name]] x y
+  insert_chain $block [$iterm getNet] [list $iterm] $masters eco_hold_$index $x $y
+  puts $plan [list hold eco_hold_$index $name $masters]
+  incr index
+}
+
+# A load that took hold delay above stays behind it
+set index 0
+dict for {name loads} $drive_plan {
+  set driver [sta::sta_to_db_pin [get_pins $name]]
+  set iterms [lmap load $loads {
+    if {[dict exists $hold_plan $load]} { continue }
+    sta::sta_to_db_pin [get_pins $load]
+  }]
+  lassign [pin_location [get_pins $name]] x y
+  insert_chain $block [$driver getNet] $iterms $::env(ECO_DRIVE_CELL) eco_drive_$index $x $y
+  puts $plan [list drive eco_drive_$index $name $loads]
+  incr index
+}
+
+set index 0
+foreach name $clock_plan {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [pin_location [get_pins $name]] x y
+  insert_chain $block [$iterm getNet] [list $iterm] $::env(ECO_CLOCK_CELL) eco_clock_$index $x $y
+  puts $plan [list clock eco_clock_$index $name]
+  incr index
+}
+
+close $plan
 
 # Test-mode hold at the two test inputs. Global routing's setup repair
 # of the functional mode rebuffered scan_en's tree faster and took hold
@@ -89,27 +315,7 @@ proc insert_delay_chain {block net masters prefix} {
     if {![$iterm isOutputSignal]} { continue }
     set iterm
   }] 0] getBBox]
-  set source $net
-  set index 0
-  foreach master $masters {
-    set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$index"]
-    set output [odb::dbNet_create $block "${prefix}_${index}_out"]
-    [$cell findITerm A] connect $source
-    [$cell findITerm X] connect $output
-    $cell setLocation [$driver_box xMin] [$driver_box yMin]
-    $cell setPlacementStatus PLACED
-
-    # global_connect skips held cells, so supplies come first
-    [$cell findITerm VDD] connect [$block findNet VDD]
-    [$cell findITerm VSS] connect [$block findNet VSS]
-    $cell setDoNotTouch 1
-    set source $output
-    incr index
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $source
-  }
+  insert_chain $block $net $loads $masters $prefix [$driver_box xMin] [$driver_box yMin]
   puts "eco_timing: [llength $masters] delay cells ahead of [llength $loads] loads of [$net getName]"
 }
 
