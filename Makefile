@@ -122,8 +122,10 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
 ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
 # Capture-mode hold on SCE needs 1.23 ns at the slow corner and 0.68 ns
 # at the fast one, and shift-mode hold from res_ready 0.76 and 0.35 ns
+# (r15). A second delay cell of 0.25 ns left res_ready 0.05 ns short at
+# every corner (r17).
 ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 ECO_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_WORK=$(ECO_RESULTS) \
               ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
@@ -142,14 +144,15 @@ $(ECO_RESULTS)/nominal.spef: $(FINAL_GDS) flow/eco_session.tcl
 $(ECO_RESULTS)/analysis_%.txt: $(ECO_RESULTS)/nominal.spef flow/eco_analyse.tcl
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_0_$* \
 	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
 
 $(ECO_RESULTS)/eco_1_func.odb: $(ECO_ANALYSIS) flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
 	  ECO_ANALYSIS="$(ECO_ANALYSIS)" ECO_HOLD_SKIP="scan_en res_ready" \
-	  ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
+	  ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
+	  ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl

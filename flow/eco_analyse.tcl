@@ -14,7 +14,7 @@ set report [open $::env(ECO_OUTPUT) w]
 # back to the startpoint
 # --------------------------------------------------------------------------
 
-set margin $::env(ECO_HOLD_MARGIN)
+set margin $::env(ECO_ANALYSIS_MARGIN)
 set hold_count 0
 foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {

@@ -100,6 +100,7 @@ set hold_options {
 }
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_slack [dict create]
 set hold_need  [dict create]
 set hold_pins  [dict create]
 set hold_worst [dict create]
@@ -115,6 +116,14 @@ foreach entry $analysis {
     continue
   }
   set endpoint [lindex $pins 0]
+  foreach pin $pins {
+    if {![dict exists $hold_slack $pin] || [dict get $hold_slack $pin] > $slack} {
+      dict set hold_slack $pin $slack
+    }
+  }
+  if {$slack >= $hold_margin} {
+    continue
+  }
   set need [expr {$hold_margin - $slack}]
   set key [list $endpoint $entry_corner]
   if {![dict exists $hold_need $key] || [dict get $hold_need $key] < $need} {
@@ -195,8 +204,47 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Gates without a larger size that drive long nets on paths near the
+# setup limit (an a21oi_2 into 280 fF gave a 1.8 ns slew on a bank's
+# write data in r17). Register outputs are left to sizing, because a
+# faster output breaks hold at the near loads.
+set register_outputs [lmap pin [all_registers -output_pins] {get_full_name $pin}]
+foreach net [get_nets *] {
+  if {[$net capacitance [sta::cmd_scene] max] * 1e12 < $::env(ECO_DRIVE_PF)} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [on_pad_or_macro $driver] || [get_property $driver is_clock] eq "1"} {
+    continue
+  }
+  if {[get_full_name $driver] in $register_outputs} {
+    continue
+  }
+  set name [get_full_name $driver]
+  if {[dict exists $drive_plan $name] || [setup_slack $driver] > $::env(ECO_DRIVE_SLACK)} {
+    continue
+  }
+  if {[regexp {_(buf|inv|dlygate)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[pin_distance $driver $load] > $far_um} {
+      lappend far [get_full_name $load]
+    }
+  }
+  if {[llength $far] > 0} {
+    dict set drive_plan $name $far
+  }
+}
+
 # Register outputs are held below their 300 fF limit (sg13g2_sdfrbp_1)
 # with room for the longer wires that the full route of the round gives.
+# The far loads move behind a buffer, which speeds the output for the near
+# ones and the long wire for the far ones, so a register with a load on a
+# path close to a hold miss is left. A near scan hop gets a delay cell: in
+# r17 a hop that kept its output lost 0.22 ns of hold at the fast corner.
+set split_scan_choice 2
 foreach driver [all_registers -output_pins] {
   set net [get_nets -quiet -of_objects $driver]
   if {$net in {"" NULL} || [$net capacitance [sta::cmd_scene] max] * 1e12 < $::env(ECO_REGISTER_PF)} {
@@ -209,12 +257,25 @@ foreach driver [all_registers -output_pins] {
       lappend far [get_full_name $load]
     }
   }
+  set load_hold [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+    set load [get_full_name $load]
+    if {![dict exists $hold_slack $load]} { continue }
+    dict get $hold_slack $load
+  }]
   if {[llength $far] == 0} {
     puts "eco_timing: capacitance at $name left, no load beyond $far_um um"
+  } elseif {[llength $load_hold] > 0 && [tcl::mathfunc::min {*}$load_hold] < $::env(ECO_SPLIT_HOLD)} {
+    puts "eco_timing: capacitance at $name left, a load has [tcl::mathfunc::min {*}$load_hold] ns of hold slack"
   } elseif {[setup_slack $driver] < $::env(ECO_DRIVE_SETUP)} {
     puts "eco_timing: capacitance at $name left, [setup_slack $driver] ns of setup slack"
   } else {
     dict set drive_plan $name $far
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set load [get_full_name $load]
+      if {$load ni $far && [string match */SCD $load] && ![dict exists $hold_plan $load]} {
+        dict set hold_plan $load $split_scan_choice
+      }
+    }
   }
 }
 
