@@ -279,6 +279,35 @@ foreach driver [all_registers -output_pins] {
   }
 }
 
+# Small buffers on heavy nets are sized up. Placement's fanout repair left
+# a buf_2 on 723 fF (2.58 ns of slew against 2.51 ns) and buf_1 cells
+# on 300 to 400 fF, sized on estimated wires; a net on a path close to a
+# hold miss keeps its buffer.
+set size_plan [dict create]
+foreach net [get_nets *] {
+  if {[$net capacitance [sta::cmd_scene] max] * 1e12 < $::env(ECO_BUFFER_PF)} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [$driver is_top_level_port] || [get_property $driver is_clock] eq "1"} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^sg13g2_buf_[124]$} [get_property $cell ref_name]]} {
+    continue
+  }
+  set load_hold [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+    set load [get_full_name $load]
+    if {![dict exists $hold_slack $load]} { continue }
+    dict get $hold_slack $load
+  }]
+  if {[llength $load_hold] > 0 && [tcl::mathfunc::min {*}$load_hold] < $::env(ECO_SPLIT_HOLD)} {
+    puts "eco_timing: [get_full_name $cell] kept, a load has [tcl::mathfunc::min {*}$load_hold] ns of hold slack"
+    continue
+  }
+  dict set size_plan [get_full_name $cell] $::env(ECO_BUFFER_CELL)
+}
+
 # Clock slew at register and macro clock pins: a buffer at the pin
 set clock_plan {}
 foreach entry $analysis {
@@ -288,7 +317,7 @@ foreach entry $analysis {
 }
 
 puts "eco_timing: [dict size $hold_plan] hold pins, [dict size $drive_plan] long wires,\
-  [llength $clock_plan] clock pins"
+  [dict size $size_plan] buffers, [llength $clock_plan] clock pins"
 
 # --------------------------------------------------------------------------
 # Repair
@@ -347,6 +376,11 @@ dict for {name loads} $drive_plan {
   insert_chain $block [$driver getNet] $iterms $::env(ECO_DRIVE_CELL) eco_drive_$index $x $y
   puts $plan [list drive eco_drive_$index $name $loads]
   incr index
+}
+
+dict for {name master} $size_plan {
+  [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $master]
+  puts $plan [list size $name $master]
 }
 
 set index 0
