@@ -185,3 +185,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.18
      - r15_release_1_0.rst
+   * - r16 clean rebuild of release 1.0
+     - 31d300b (design inputs of c87065b), empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.273 (41 endpoints)
+     - -2.55
+     - -0.019 fast func (1); -0.343 slow shift and capture (14)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.18
+     - r16_clean_rebuild.rst
+   * - r17 ECO trial with test-mode analysis
+     - 9be5b01 on a copy of the base database
+     - ECO GDS, whole sign-off
+     - -0.363 (46 endpoints)
+     - -5.66
+     - -0.015 fast func (2); -0.052 slow shift and capture (1)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.18
+     - r17_eco_trial.rst
