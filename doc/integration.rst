@@ -12,8 +12,8 @@ with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
 interrupt, the test pins and the core supplies take the other edges. The
 pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
 the test specification (``doc/test.rst``) the production test. Figures
-marked r15 come from the release run of the database of record
-(``runs/r15_release_1_0.rst``).
+marked r19 come from the release run of the database of record
+(``runs/r19_release_1_0.rst``).
 
 1 Board
 =======
@@ -219,13 +219,13 @@ HIST_CLEAR.
 6 Power
 =======
 
-The power and the static IR drop of the release database (run r15) are
+The power and the static IR drop of the release database (run r19) are
 given below for the dense-scene workload and for the BIST run, in which
 every macro is accessed in every core cycle. Both drops stay under the
 specification's 2% at 1.25 times the power, which is 1.6% at the
 simulated power.
 
-.. list-table:: Power and IR drop, run r15
+.. list-table:: Power and IR drop, run r19
    :header-rows: 1
 
    * - Case
@@ -235,17 +235,17 @@ simulated power.
      - Taken at
      - Source
    * - Dense-scene workload
-     - 100.9 mW (typical corner)
+     - 101.0 mW (typical corner)
      - 0.63%
      - 0.54%
      - the simulated power
-     - r15 sign-off
+     - r19 sign-off
    * - BIST run, all 11 macros
-     - 115.38 mW (slow corner)
-     - 1.49%
-     - 1.32%
-     - 1.25 times the power (144.2 mW)
-     - r15, ``make ir-bist``
+     - 115.49 mW (slow corner)
+     - 1.50%
+     - 1.33%
+     - 1.25 times the power (144.4 mW)
+     - r19, ``make ir-bist``
 
 The BIST run is the worse case for the supply. A BIST destroys the memory contents,
 so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.

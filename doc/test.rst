@@ -289,7 +289,7 @@ follows ``clk``, and every reset synchronizer is bypassed so that
 
 ``scan_en`` is 1 and ``clk`` and ``pix_clk`` are pulsed together in every
 shift cycle. A load takes as many cycles as the longest chain (823 in run
-r15), and the unload of one pattern overlaps the load of the next. Each
+r19), and the unload of one pattern overlaps the load of the next. Each
 chain passes its ``pix_clk`` registers, then a lockup latch that is open
 while ``pix_clk`` is low, then its ``clk`` registers. The chain map gives
 the register at every bit position.
@@ -363,7 +363,7 @@ cycles is given below.
    * - Start synchronizer and result drain
      - fewer than 16
    * - Update-IR of BIST_RUN to done read through the TAP, final netlist
-       of run r15, TCK at 20 MHz
+       of run r19, TCK at 20 MHz
      - 10,282
    * - Limit of the specification
      - fewer than 50,000
@@ -378,7 +378,7 @@ A tester that does not poll waits at least 2,000 TCK cycles at 20 MHz
 The macros pass when done and pass are both 1. A macro failed when its
 fail flag is 1, and first_fail gives the index of the macro that failed in
 the earliest cycle, the lowest index first when several failed in one
-cycle. The final-netlist simulation of run r15 read pass with no fail flag
+cycle. The final-netlist simulation of run r19 read pass with no fail flag
 on clean models, and, with one stuck cell planted in each macro in turn,
 only that macro's fail flag with first_fail equal to its index
 (``runs/netlist_simulations.rst``).

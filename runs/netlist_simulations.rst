@@ -7,9 +7,9 @@ Scan and BIST simulations of the final netlist
 ===============================================
 
 The scan and BIST simulations ran on the netlist of the database of
-record of release 1.0 (run r15, the ECO's ``6_final.v`` with the chain
+record of release 1.0 (run r19, the ECO's ``6_final.v`` with the chain
 map ``scan_chains.csv``), as part of ``make own-checks`` inside
-``make signoff`` at c87065b, with Icarus 13.0. Every simulation is
+``make signoff`` (``runs/r19_release_1_0.rst``), with Icarus 13.0. Every simulation is
 single-threaded, and up to four ran side by side.
 
 1 Results
@@ -21,13 +21,13 @@ and unloaded an alternating pattern, captured once pulsing only ``clk``
 and once with an ``rst_n`` pulse after which the TAP still held SCAN, and
 shifted a 14-bit maximal-length code through all ten chains, which gave
 each of the 8,228 scan registers a code of its own at its place in the
-chain map. It took 343 s. Each BIST run took 52 to 80 s. Each stuck-cell
+chain map. It took 383 s. Each BIST run took 78 to 132 s. Each stuck-cell
 run set only its own macro's fail flag, with first_fail equal to the
 macro's index. Cycles are tester cycles of 50 ns and TCK cycles for the
 scan simulation, and core cycles from BIST_RUN to the capture that shows
 done for the BIST.
 
-.. list-table:: Simulations of the r15 netlist
+.. list-table:: Simulations of the r19 netlist
    :header-rows: 1
 
    * - Simulation
@@ -74,14 +74,14 @@ done for the BIST.
      - fail 10000000000, first_fail 10
 
 The four-state reset check in Icarus (``make reset-check``) passed in
-13 s with no control output unknown after reset.
+20 s with no control output unknown after reset.
 
 2 Must-fail twins
 =================
 
 Each twin ran on the same netlist and failed for its expected reason.
 
-.. list-table:: Twins of the r15 netlist
+.. list-table:: Twins of the r19 netlist
    :header-rows: 1
 
    * - Twin
@@ -116,4 +116,4 @@ Each twin ran on the same netlist and failed for its expected reason.
 The simulations carry no timing, so they show function and chain order,
 not timing at the tester's rate. Only one stuck cell was planted in each
 macro, and no other memory fault. The same simulations had passed on the
-r10 netlist before, with equal results.
+r10, r15 and r16 netlists before, with equal results.

@@ -205,3 +205,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.18
      - r17_eco_trial.rst
+   * - r18 ECO of 5592f54 on a copy of the base database
+     - 5592f54 on a copy of r16's base database
+     - ECO GDS, whole sign-off, own checks
+     - -0.149 (37 endpoints)
+     - -2.21
+     - met (0.056 fast func; 0.024 fast shift and capture)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.18
+     - r19_release_1_0.rst
+   * - r19 release 1.0
+     - 5592f54, checkout moved to 26b3b95 before sign-off; empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.149 (37 endpoints)
+     - -2.21
+     - met (0.056 fast func; 0.024 fast shift and capture)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.18
+     - r19_release_1_0.rst

@@ -14,74 +14,81 @@ chip is one flat level, `doorway_pa`, with its pad ring, built at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.0 (run r15, after the
+The picture is the database of record of release 1.0 (run r19, after the
 timing ECO): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
 unit, inside the pad ring.
 
 ## Release 1.0
 
-Release 1.0 is commit c87065b. **The design is not signed off.** Its
-release run r15 (`runs/r15_release_1_0.rst`) gave SIGNOFF OPEN, with every
-failure under a row of `signoff/pending`. The run built the chip from an
-empty build folder with `make signoff NUM_CORES=10`, but not in one
-uninterrupted run of one commit: it stopped twice on faults of the flow,
-and was continued in a copy of its build folder at the commits that
-mended them, with no stage keeping a result of other inputs (the record
-lists each step). The extra rules of the kit's DRC deck
-are left out of the release run, as a sign-off release of over 10,000
-cells does; they last ran in r10 and found no marker.
+Release 1.0 is commit 26b3b95. **The design is not signed off.** Its
+release run r19 (`runs/r19_release_1_0.rst`) built the chip with
+`make signoff NUM_CORES=10` in one uninterrupted run from a clean
+checkout and an empty build folder, and gave SIGNOFF OPEN: setup misses
+by 0.149 ns in the area bank's one-cycle read-modify-write, and the
+top-layer item is a fault of the command. Every other sign-off group and
+every own check passes. The run started at 5592f54, and its checkout was
+moved to 26b3b95, which changes only the open-item list and the records,
+before the sign-off step. The extra rules of the kit's DRC deck are left
+out of the release run, as a sign-off release of over 10,000 cells does;
+they last ran in r10 and found no marker.
 
-Every figure below is from r15 unless the row names another run.
+Every figure below is from r19 unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.273 ns, 41 endpoints, TNS -2.55 ns, a bank lane's read data into its own bank's write data; met at typical (2.75 ns) and fast (3.55 ns) | r15, c87065b, sign-off | open |
-| Setup, shift and capture | 20 MHz test clock | 4.58 ns at slow | r15, c87065b, sign-off | met |
-| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.194 ns slow, 0.097 ns typical, -0.019 ns fast on one endpoint | r15, c87065b, sign-off | open |
-| Hold, shift and capture | 0.05 ns uncertainty at every corner | -0.343 ns slow (14 endpoints), -0.265 ns typical, -0.238 ns fast (52): scan chain hops out of the results registers | r15, c87065b, sign-off | open |
-| Reset recovery and removal | closed | recovery 0.324 ns, removal 0.157 ns at worst | r15, c87065b, sign-off | met |
-| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode | r15, c87065b, sign-off | met |
-| Clock slew | 150 ps | 201.5 ps at typical on 4 pins of one gated lane branch | r15, c87065b, sign-off | open |
-| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | 6 pins over the slew limit at slow (worst a bank's write-data pin, 1.06 ns against 0.595 ns); one register output 310 fF against 300 fF; the SPI and JTAG pads pass | r15, c87065b, sign-off | open |
-| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r15, c87065b, sign-off | met |
-| Signal layers | Metal1 to Metal5 | 57,773 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r15, c87065b, own check | met by own check, sign-off item listed as a tool fault |
-| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r15, c87065b, bench | met |
-| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r15, c87065b, bench | met |
-| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r15, c87065b, bench and own check | met |
-| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs on RTL; gatesim 22 of 22 (synthesized and final netlists, four initial states each) | r15, c87065b, sign-off | met |
-| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r15, c87065b, sign-off | met |
-| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors and why no port-level test reaches them are in `doc/verification.rst` | r15, c87065b, sign-off | met |
-| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r15, c87065b, sign-off | met |
-| Cells | about 31,000 (DIRECTIONS 12 to 18) | 45,858 logic cells at DIRECTIONS 12 (no ABC buffers) | r15, c87065b, sign-off | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 53.72%: 1,180,378 um2 of cells and 919,551 um2 of macros over 3,909,290 um2 of core | r15, c87065b, own check | met (53% within 1 point) |
-| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2120.58 um, 7,470,803 um2; at exactly 53% the final cells would need 3523.00 x 2139.43 um (7,537,222 um2) | r15, c87065b, sign-off | met |
-| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes, with a position code on all 8,228 scan registers and 0 bits unknown after either capture | r15, c87065b, own checks | met |
-| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.63%, VSS 0.54% at 100.9 mW (dense-scene frame, typical corner) | r15, c87065b, sign-off | met |
-| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.49%, VSS 1.32% at 144.2 mW (1.25 times the BIST run's 115.4 mW) | r15, c87065b, own check | met |
-| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.545 ns slow, 0.346 ns fast (r10: 1.751 and 0.753); SRAMs ahead of the `clk` register mean by 1.09 to 1.17 ns slow and 0.44 to 0.50 ns fast; `pix_clk` port registers 0.14 ns from the mean at slow; every leaf within 8 sinks | r15, c87065b, own check | met |
-| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 499,944 instances, 66,545 nets, 0 opens, 0 shorts; antennas pass | r15, c87065b, sign-off | met, extra rules not run |
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.149 ns, 37 endpoints, TNS -2.21 ns: the area bank's read data into its own write data through the area lane's adder; met at typical (2.75 ns) and fast (3.55 ns) | r19, 26b3b95, sign-off | open |
+| Setup, shift and capture | 20 MHz test clock | 4.66 ns at slow | r19, 26b3b95, sign-off | met |
+| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.182 ns slow, 0.107 ns typical, 0.056 ns fast | r19, 26b3b95, sign-off | met |
+| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.182 ns slow, 0.104 ns typical, 0.024 ns fast | r19, 26b3b95, sign-off | met |
+| Reset recovery and removal | closed | recovery 0.334 ns, removal 0.130 ns at worst | r19, 26b3b95, sign-off | met |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.52 ns at fast) | r19, 26b3b95, sign-off | met |
+| Clock slew | 150 ps | 114.5 ps at typical | r19, 26b3b95, sign-off | met |
+| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r19, 26b3b95, sign-off | met |
+| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r19, 26b3b95, sign-off | met |
+| Signal layers | Metal1 to Metal5 | 57,919 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r19, 26b3b95, own check | met by own check, sign-off item listed as a tool fault |
+| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r19, 26b3b95, bench | met |
+| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r19, 26b3b95, bench | met |
+| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r19, 26b3b95, bench and own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs on RTL; gatesim 22 of 22 (synthesized and final netlists, four initial states each) | r19, 26b3b95, sign-off | met |
+| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r19, 26b3b95, sign-off | met |
+| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors and why no port-level test reaches them are in `doc/verification.rst` | r19, 26b3b95, sign-off | met |
+| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r19, 26b3b95, sign-off | met |
+| Cells | about 31,000 (DIRECTIONS 12 to 18) | 45,858 logic cells at DIRECTIONS 12 (no ABC buffers) | r19, 26b3b95, sign-off | over the plan at every accepted DIRECTIONS |
+| Utilization | 53% | 53.82%: 1,184,270 um2 of cells and 919,551 um2 of macros over 3,909,290 um2 of core | r19, 26b3b95, own check | met (53% within 1 point) |
+| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2120.58 um, 7,470,803 um2; at exactly 53% the final cells would need 3523.00 x 2142.05 um (7,546,452 um2) | r19, 26b3b95, sign-off | met |
+| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes, with a position code on all 8,228 scan registers and 0 bits unknown after either capture | r19, 26b3b95, own checks | met |
+| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.63%, VSS 0.54% at 101.0 mW (dense-scene frame, typical corner) | r19, 26b3b95, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.50%, VSS 1.33% at 144.4 mW (1.25 times the BIST run's 115.5 mW) | r19, 26b3b95, own check | met |
+| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.546 ns slow, 0.343 ns fast (r10: 1.751 and 0.753); SRAMs ahead of the `clk` register mean by 0.91 to 1.17 ns slow (0.91 ns for `g_bank[3]`, behind the ECO's clock pin buffer); `pix_clk` port registers 0.14 ns from the mean at slow; every leaf within 8 sinks | r19, 26b3b95, own check | met |
+| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 499,059 instances, 66,691 nets, 0 opens, 0 shorts; antennas pass | r19, 26b3b95, sign-off | met, extra rules not run |
 
 ### Closed in this release
 
-Against run r10, the lane clock gates now sit at the register mean (the
-`clk` register skew fell from 1.75 ns to 0.545 ns at the slow corner), the
-flow's extracted slack equals sign-off's, setup went from -2.31 ns on 197
-endpoints to -0.273 ns on 41, reset recovery and the clock port skew
-pass, the `res_ready` and `scan_en` hold misses of the test modes are
-closed by the ECO, and the SPI and JTAG pads meet their 9.5 pF load.
+Against release candidate r15 (rebuilt to the byte by the clean run r16),
+the ECO now times the routed chip in every test mode and corner before
+its repair round, and mends what that shows: hold in every mode and
+corner is met (it was -0.343 ns on the chain hops out of the results
+registers and -0.019 ns at the fast corner), the clock pin slew (201.5
+ps), the bank write-data pins' slew (1.06 ns against 0.595 ns) and a
+register output's capacitance (310 fF) pass, and setup went from
+-0.273 ns on 41 endpoints to -0.149 ns on 37. Against r10, the lane clock
+gates sit at the register mean (the `clk` register skew fell from
+1.75 ns to 0.546 ns at the slow corner), the flow's extracted slack
+equals sign-off's, reset recovery and the clock port skew pass, and the
+SPI and JTAG pads meet their 9.5 pF load.
 
 ### Open
 
-Each open row of `signoff/pending` gives its figure and cause, and the
-release record gives the attempts made. In short: setup in a bank lane's
-one-cycle read-to-write loop (-0.273 ns, three attempts), func hold on one
-endpoint at the fast corner (-0.019 ns), test-mode hold on chain hops out
-of the results registers (-0.343 ns), slew on six write-data pins into
-the banks, one register output at 310 fF, clock slew on one gated branch
-(201.5 ps), and sign-off's top-layer item, a fault of the command
-(`make wire-layers` stands in). The cell count stays above the planned
-31,000 at every accepted `DIRECTIONS`, and is neither padded nor cut.
+Two rows of `signoff/pending` stay, each with its figure and cause. Setup
+in the area bank's one-cycle read-modify-write misses by 0.149 ns on 37
+write-data endpoints after five attempts (the closure table in the
+release record); what remains is the depth of the area lane's adder after
+the SRAM's 5.4 ns access, which an RTL change of that update would reach.
+Sign-off's top-layer item is a fault of the command: it counts the 45
+bond-pad port pins on TopMetal2, and `make wire-layers` stands in. The
+cell count stays above the planned 31,000 at every accepted
+`DIRECTIONS`, and is neither padded nor cut.
 
 ## Layout of the repository
 
