@@ -13,7 +13,9 @@
     "rtl/feret_statistics.sv",
     "rtl/jtag_tap.sv",
     "rtl/label_pool.sv",
+    "rtl/loop_select.sv",
     "rtl/mbist_controller.sv",
+    "rtl/prefix_node.sv",
     "rtl/projection_lane.sv",
     "rtl/projection_unit.sv",
     "rtl/reset_sync.sv",
@@ -27,6 +29,7 @@
     "rtl/sram_256x16.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_512x32.sv",
+    "rtl/sum_cell.sv",
     "rtl/sync_cell.sv"
   ],
   "inc": [],
@@ -73,7 +76,8 @@
       "+test=labels",
       "+test=settings",
       "+test=frames",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=accumulator"
     ]
   },
   "spec": "doc/specification.rst",

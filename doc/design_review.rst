@@ -12,7 +12,10 @@ doorway-pa Design Review
 The plan was reviewed against the requirements before design work, by
 reading it for ordinary operation, for limits, errors and mode changes, and
 against its budgets. Each finding below was shown with a failing case. A
-second reading of the plan added rows S1 to S5. The table gives the fix that
+second reading of the plan added rows S1 to S5. Row L1 was added when the
+accumulator lanes' loop logic was rebuilt after a sign-off timing report,
+and was checked against the budgets of the specification's section 8.2 in
+the same way. The table gives the fix that
 the specification now holds and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -156,3 +159,25 @@ The findings, their fixes and their cover are listed in this table.
        hand-off states it.
      - scan capture simulation, one capture of each clock (Verification
        Plan, section 4)
+   * - L1
+     - high
+     - The area bank's read-modify-write misses setup by 0.149 ns at the slow
+       corner (run r19): after the 5.56 ns read, the bypass multiplexer, the
+       first-update clear, a carry-save stage, a carry chain of 11 cells that
+       logic optimization built from the prefix tree and a buffered
+       saturation fan-out take 3.87 ns. The projection lanes lose up to
+       0.8 ns to the bypass multiplexer's wire and the compare root's
+       buffered fan-out.
+     - The area lane sums source and run from registers during the read
+       access, so the loop holds a two-operand saturating sum. Both lanes'
+       loop logic is built from kit cells, with the bypass select and the
+       clear folded into the read data's first cell and the overflow and
+       compare roots repeated for every four bits. The register-side sum
+       and compare use the same trees, because the registers are clocked
+       about 1.5 ns after the macros.
+     - lane testbench, ``make lane-bench`` (each sum field one below, at
+       and past all ones by update and by merge, first updates over stale
+       records, back-to-back commands on one label, scan bypass);
+       ``accumulator`` (back-to-back updates and merges of one label, stale
+       records after ``SOFT_RESET``), ``merge``, ``labels``; sign-off slack
+       and the loop report of the release run

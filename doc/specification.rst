@@ -352,6 +352,22 @@ The labeler issues three commands, in order, through a short queue.
 The first bit means that a label's earlier contents are never read, so no
 record is ever cleared.
 
+Each sum field of the area word is written in the command's last cycle as
+follows, with S the source record's field (zero unless the command is a
+merge), I the run's increment (zero for a merge without a run), R the
+stored field as read in the cycle before and M the field's all-ones value::
+
+    operand = min(S + I, M)
+    written = operand                  first update
+    written = min(R + operand, M)      otherwise
+
+Because no term is negative, this equals min(R + S + I, M), so a field
+that reaches M stays there. The operand depends only on registers loaded
+before the write cycle. A projection field is written with the candidate
+(the run, or in a merge the extreme of run and source) when the candidate
+lies beyond the stored value or the update is the first, and keeps the
+stored value otherwise.
+
 2.6 Statistics and histograms
 -----------------------------
 
@@ -842,6 +858,39 @@ front of its own bank's pins (section 9.3), the operands and write controls
 are registered at each bank one cycle ahead, and no long wire lies inside
 the loop. A loop starts and ends at the same macro clock pin, so clock skew
 does not enter it.
+
+Logic optimization cannot see that the read data arrives about 5.4 ns
+after the registers, so the loop logic of both lanes is built from kit
+cells in the RTL and keeps its depth. The read data meets one cell, whose
+other inputs are worked out from registers during the access, with the
+scan bypass select and the first-update clear folded in. The registers
+are clocked about 1.5 ns after the macros (section 8.3), so the area lane's
+sum of source and run and the projection lanes' compare of run and source
+are built from the same kit-cell trees. The table gives the stages of the
+loop at the slow corner.
+
+.. list-table:: Loop stages at the slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Area lane
+     - Projection lane
+   * - First cell, read data on its fast input
+     - AOI or select cell
+     - select cell
+   * - Tree
+     - Kogge-Stone, 5 levels, fan-out 2
+     - compare, 4 levels
+   * - Last stage
+     - sum XNOR and saturating OR, overflow node in one copy for every
+       four bits
+     - select into the bank, root in one copy for every four bits
+   * - Cells in series
+     - 8
+     - 6
+
+At roughly 0.15 to 0.3 ns a cell, either lane needs about 2 ns of the
+3.54 ns, which leaves room for wire and placement.
 
 The 512x32 macros leave 8.695 - 0.25 - 1.05 x 6.4 = 1.73 ns after their read
 access, before any setup. Their read data is always registered at the macro

@@ -137,6 +137,16 @@ The runs are selected by ``+test`` and listed below.
      - A line of merging runs at the full camera rate (FIFO_OVERFLOW, no
        record), 4,097 lines (LINE_OVERFLOW), each followed by an ordinary
        frame.
+   * - ``accumulator``
+     - A frame whose second line first merges six particles into one label
+       and then updates another label twelve times and merges a particle
+       into it, each command following the last with no idle cycle. A
+       block of eight lines to the right leaves a large record. After
+       ``SOFT_RESET`` the labels start again from 0, so the ten particles
+       of the next frame, which lie inside the block, each meet a stale
+       record in their first update. The sums stay far from saturation,
+       because no run of a few seconds reaches 2^20 runs or top edges
+       through the camera.
 
 2.3 Figures
 -----------
@@ -234,6 +244,95 @@ reason.
        check drawn from it tells the two apart. The values held stable
        matter only with real delays across the crossing.
 
+Sign-off also leaves alive ``saturating_adder.sv:40`` with bit 19 of the
+area field's ``propagate_when_high`` stuck at 1. It changes a sum only when
+the stored area has bit 19 set, which takes a particle of at least 131,072
+pixels, and no run of the chip-level testbench comes near that. The lane
+testbench (section 2.5) kills it in its saturation cases and in its random
+commands, and ``make lane-bench-fails`` runs it as a copy of the adder.
+
+2.5 Lane testbench
+------------------
+
+The lane testbench (``tb/lanes/lane_tb.sv``) instantiates ``area_lane``
+and ``projection_lane`` with the kit's cell models and drives both from
+one command stream, as ``shape_accumulator.sv`` does. Each lane has a
+256 x 64 bank model in the testbench. A read at a rising edge shows on
+``bank_read`` for the next cycle and the output holds after it, a write
+stores ``bank_din`` at the edge where ``bank_men`` and ``bank_wen`` are
+high, and ``bank_dout`` is ``bank_read`` with ``scan_mode`` at 0 and
+``bank_bypass`` with it at 1. The bypass register takes a new random value
+every cycle. The commands follow the accumulator's sequencer: UPDATE in 2
+cycles, MERGE in 3 and READ in 1, with the record capture of a READ on the
+controls of the cycle after it. The operands are valid only in the cycle in
+which the lanes load them and are random in every other cycle.
+
+Every write is compared, address and data, with the formula of section 2.5
+of the specification, evaluated in the testbench on its own copy of the
+records or, in scan mode, on the bypass values of the data cycles. The bank
+pins are compared every cycle, and the source register after every READ
+and MERGE. The cases are listed below with their commands at seed 1.
+
+.. list-table:: Lane testbench cases
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Case
+     - Commands
+     - Covers
+   * - ``sums``
+     - 1,230
+     - Area, runs and top with stored value, source and increment at 0, 1,
+       2, the field's all-ones value M and 1 and 2 below it, M less the
+       largest increment, and half of M, by an update, a merge without a
+       run and a merge with one. This holds a source that alone fills the
+       field and a record already full. Every bit boundary is crossed by
+       2^k - 1 plus 1 from the stored value, the source and the increment,
+       and by 2^k plus 2^k.
+   * - ``stale``
+     - 145
+     - A first update right after reset, with the macro output unknown,
+       and first updates after a READ of the same label, whose stale record
+       is all ones, random, or at the projection limits
+   * - ``back_to_back``
+     - 1,776
+     - Every ordered pair of UPDATE, MERGE into the label, MERGE from the
+       label and READ on one label with no idle cycle, so the write of one
+       command and the read of the next fall on consecutive edges
+   * - ``projection_limits``
+     - 972
+     - Stored value, source and run at -32768, -32767, -1, 0, 1, 4660, 32766,
+       32767 and random, equal values included, in min and max fields, by
+       an update, a first update and a merge with and without a run
+   * - ``random``
+     - 4,000
+     - Random commands, mostly on six labels and at times on any label,
+       with records biased to the field limits and random idle cycles
+   * - ``scan_bypass``
+     - 784
+     - ``scan_mode`` at 1, with the raw read data unknown and then random,
+       directed limits and random commands
+
+Both lanes are checked on every command. A run prints ``LANE CASE`` lines
+with the checks of each case, ``LANE FAIL`` and the command for each
+mismatch, and ends with ``LANES PASS`` or ``LANES FAIL``. It exits non-zero
+on any mismatch, on a write that never comes and on a case without a
+check. ``make lane-bench`` builds it with Verilator, because Icarus 13.0
+rejects the conditional bit index of the sum cells' carry in
+``saturating_adder.sv``. Verilator is two-state, so an unknown read data
+is simulated as a random value. The build takes about 17 s and the 27,154
+cycles of the run 0.2 s (``make lane-bench``, seed 1).
+
+The case ``scan_first_update`` checks a first update with ``scan_mode``
+at 1 (298 checks): both lanes must write the run's own values, as outside
+scan mode. Its first run failed on the area lane, which folded the bypass
+value into the sum whatever the first-update select, and the adder's
+bypass term now carries the select.
+
+``make lane-bench-fails`` builds two copies of ``saturating_adder.sv``,
+one with the sign-off survivor above and one with the saturation of area
+bit 21 removed. Each must fail with a ``LANE FAIL area sums`` line.
+
 3 Sign-off
 ==========
 
@@ -282,7 +381,8 @@ settings with signals on TopMetal1, and must fail on both. CI also traces
 the ten scan chains on the stitched global placement with
 ``flow/check_chains.py`` (section 4), and runs it on an unbalanced chain
 on a chain that ends on a synchronizer's first stage, and on a register
-whose scan enable is taken off ``scan_en``, where it must fail.
+whose scan enable is taken off ``scan_en``, where it must fail. The lane
+testbench and its twin (section 2.5) run in CI as well.
 
 4 Own checks of the final netlist and layout
 ============================================

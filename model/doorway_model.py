@@ -335,10 +335,17 @@ class Labeler:
         if first:
             self.records[root] = increment
         else:
+            # The last merge carries the run, and the accumulator sums its
+            # source with the run before the stored record
             record = self.records[root]
-            for source in merged:
-                record.combine(self.records.pop(source))
-            record.combine(increment)
+            sources = [self.records.pop(source) for source in merged]
+            operand = increment
+            if sources:
+                operand = sources.pop()
+                operand.combine(increment)
+            for source in sources:
+                record.combine(source)
+            record.combine(operand)
         return cost + len(merged), None
 
     def line_end(self, closes):

@@ -1294,6 +1294,37 @@ def case_overflow():
     return case
 
 
+# Commands on one label back to back, and first updates over stale records
+def case_accumulator():
+    case = start("accumulator")
+
+    # Line 1 first merges six dots into the leftmost with no idle cycle
+    # between, and that backlog keeps the twelve updates of the bar that
+    # follow, and the merge of a dot into the bar, back to back too. A
+    # block to the right leaves a record wider and larger than any of the
+    # next frame.
+    chain = [(x, x) for x in range(0, 13, 2)]
+    block = (50, 120)
+    rows = [chain + [(17, 41), (44, 44), block],
+            [(0, 13)] + [(x, x) for x in range(17, 40, 2)] + [(41, 44), block]]
+    rows += [[block]] * 6
+    case.send(Stream().frames([runs_image(128, rows)]))
+    case.wait_idle()
+    case.check_records()
+
+    # soft_reset starts the labels again from 0, so each first update of
+    # the next frame meets a stale record of this one. The new particles
+    # lie inside the block, whose record the last label keeps.
+    case.write(ADDR_CONTROL, 0x5)
+    dots = [(52 + 7 * k, 53 + 7 * k) for k in range(10)]
+    below = [(52 + 7 * k, 56 + 7 * k) for k in range(10)]
+    case.send(Stream().frames([runs_image(128, [[], [], dots, below])]))
+    assert case.chip.labeler.fresh == len(dots)
+    finish(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload":     case_workload,
     "throughput":   case_throughput,
@@ -1306,6 +1337,7 @@ CASES = {
     "settings":     case_settings,
     "frames":       case_frames,
     "overflow":     case_overflow,
+    "accumulator":  case_accumulator,
 }
 
 

@@ -25,6 +25,9 @@ module area_lane (
   output logic [7:0]  bank_addr,
   output logic [63:0] bank_din,
   input  logic [63:0] bank_dout,
+  input  logic        scan_mode,
+  input  logic [63:0] bank_read,
+  input  logic [63:0] bank_bypass,
   output logic [63:0] record
 );
 
@@ -56,22 +59,6 @@ module area_lane (
       bank_addr <= next_addr;
       load      <= next_load;
       capture   <= next_capture;
-    end
-  end
-
-  for (genvar field = 0; field < FIELDS; field++) begin : g_select
-    logic take;
-    logic merge;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        take  <= 1'b0;
-        merge <= 1'b0;
-      end else begin
-        take  <= next_take;
-        merge <= next_merge;
-      end
     end
   end
 
@@ -116,34 +103,54 @@ module area_lane (
   // Saturating sums
   // --------------------------------------------------------------------------
 
-  // Only a merge adds the source register, and a first update takes the
-  // stale record as zero
-  logic [63:0] source;
+  // Only a merge adds the source register. The source and the run are
+  // summed from registers during the read access, so the write cycle holds
+  // a two-operand sum of the read data and that operand. Saturating the
+  // operand first gives the same field, because no term is negative.
+  for (genvar field = 0; field < FIELDS; field++) begin : g_field
+    localparam int LSB   = (field == 0) ? 0 : (field == 1) ? 24 : 44;
+    localparam int WIDTH = (field == 0) ? 24 : 20;
 
-  assign source = {{20{g_select[2].merge}}, {20{g_select[1].merge}}, {24{g_select[0].merge}}} & partner;
+    logic             take;
+    logic             merge;
+    logic [WIDTH-1:0] source;
+    logic [WIDTH-1:0] operand;
 
-  saturating_adder #(.WIDTH(24)) u_area_adder (
-    .augend    (bank_dout[23:0]),
-    .addend    (source[23:0]),
-    .increment (increment[23:0]),
-    .clear     (g_select[0].take),
-    .sum       (bank_din[23:0])
-  );
+    // Selects of this field, one copy a field
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take  <= 1'b0;
+        merge <= 1'b0;
+      end else begin
+        take  <= next_take;
+        merge <= next_merge;
+      end
+    end
 
-  saturating_adder #(.WIDTH(20)) u_runs_adder (
-    .augend    (bank_dout[43:24]),
-    .addend    (source[43:24]),
-    .increment (increment[43:24]),
-    .clear     (g_select[1].take),
-    .sum       (bank_din[43:24])
-  );
+    assign source = partner[LSB +: WIDTH] & {WIDTH{merge}};
 
-  saturating_adder #(.WIDTH(20)) u_top_adder (
-    .augend    (bank_dout[63:44]),
-    .addend    (source[63:44]),
-    .increment (increment[63:44]),
-    .clear     (g_select[2].take),
-    .sum       (bank_din[63:44])
-  );
+    // The operand sum uses the loop's own tree, because the registers are
+    // clocked about 1.5 ns after the macro and logic optimization would
+    // give this sum a ripple chain
+    saturating_adder #(.WIDTH(WIDTH)) u_operand (
+      .scan_mode   (scan_mode),
+      .clear       (1'b0),
+      .read_data   (source),
+      .bypass_data (source),
+      .operand     (increment[LSB +: WIDTH]),
+      .sum         (operand)
+    );
+
+    // A first update takes the stale record as zero
+    saturating_adder #(.WIDTH(WIDTH)) u_adder (
+      .scan_mode   (scan_mode),
+      .clear       (take),
+      .read_data   (bank_read[LSB +: WIDTH]),
+      .bypass_data (bank_bypass[LSB +: WIDTH]),
+      .operand     (operand),
+      .sum         (bank_din[LSB +: WIDTH])
+    );
+  end
 
 endmodule

@@ -24,6 +24,9 @@ module projection_lane (
   output logic [7:0]  bank_addr,
   output logic [63:0] bank_din,
   input  logic [63:0] bank_dout,
+  input  logic        scan_mode,
+  input  logic [63:0] bank_read,
+  input  logic [63:0] bank_bypass,
   output logic [63:0] record
 );
 
@@ -117,14 +120,13 @@ module projection_lane (
     logic        take;
     logic        keep;
     logic        merge;
+    logic [15:0] read;
+    logic [15:0] bypass;
     logic [15:0] stored;
     logic [15:0] run;
     logic [15:0] source;
     logic [15:0] candidate;
     logic [15:0] held;
-    logic [15:0] lower [2];
-    logic [15:0] upper [2];
-    logic        less  [2];
 
     // Selects of this field, one copy a field
     (* keep *)
@@ -140,56 +142,171 @@ module projection_lane (
       end
     end
 
-    assign stored = bank_dout[16*field +: 16];
+    assign read   = bank_read[16*field +: 16];
+    assign bypass = bank_bypass[16*field +: 16];
+    assign stored = scan_mode ? bypass : read;
     assign run    = operand[16*field +: 16];
     assign source = partner[16*field +: 16];
 
-    // Compare 0 folds the run into the source record, compare 1 the
-    // candidate into the stored record
-    assign lower[0] = MAXIMUM ? source : run;
-    assign upper[0] = MAXIMUM ? run : source;
-    assign lower[1] = MAXIMUM ? stored : candidate;
-    assign upper[1] = MAXIMUM ? candidate : stored;
+    // ------------------------------------------------------------------------
+    // Run into source record, from registers
+    // ------------------------------------------------------------------------
 
-    for (genvar compare = 0; compare < 2; compare++) begin : g_compare
-      // Signed lower < upper as a kept four-level tree, one inverting gate
-      // a level. Even levels hold the inverted terms, so the root drives the
-      // select from the stronger AOI cell. Logic optimization takes the read
-      // data to arrive at the clock edge and would otherwise build a ripple
-      // chain.
-      (* keep *) logic [15:0] less_level  [5];
-      (* keep *) logic [15:0] equal_level [5];
+    logic [15:0] lower;
+    logic [15:0] upper;
 
-      assign less_level[0]  = {~lower[compare][15], lower[compare][14:0]} |
-                              ~{~upper[compare][15], upper[compare][14:0]};
-      assign equal_level[0] = lower[compare] ^ upper[compare];
+    assign lower = MAXIMUM ? source : run;
+    assign upper = MAXIMUM ? run : source;
 
-      for (genvar level = 1; level <= 4; level++) begin : g_level
-        for (genvar i = 0; i < 16; i++) begin : g_node
-          if (i < (16 >> level) && level % 2 == 1) begin : g_restoring
-            assign less_level[level][i]  = ~(less_level[level-1][2*i+1] &
-                                             (equal_level[level-1][2*i+1] | less_level[level-1][2*i]));
-            assign equal_level[level][i] = ~(equal_level[level-1][2*i+1] | equal_level[level-1][2*i]);
-          end else if (i < (16 >> level)) begin : g_inverting
-            assign less_level[level][i]  = ~(less_level[level-1][2*i+1] |
-                                             (equal_level[level-1][2*i+1] & less_level[level-1][2*i]));
-            assign equal_level[level][i] = ~(equal_level[level-1][2*i+1] & equal_level[level-1][2*i]);
-          end else begin : g_unused
-            assign less_level[level][i]  = 1'b0;
-            assign equal_level[level][i] = 1'b0;
-          end
+    // Signed lower < upper as a four-level tree of kit cells, one inverting
+    // cell a level, so even levels hold the inverted terms. The registers
+    // are clocked about 1.5 ns after the macro, and logic optimization
+    // would otherwise build a ripple chain. The root is repeated, one copy
+    // for every four bits of the candidate.
+    logic [15:0] run_less  [4];
+    logic [15:0] run_equal [4];
+    logic [3:0]  run_not_less;
+    logic [3:0]  take_source;
+
+    assign run_less[0]  = {~lower[15], lower[14:0]} | ~{~upper[15], upper[14:0]};
+    assign run_equal[0] = lower ^ upper;
+
+    for (genvar level = 1; level <= 3; level++) begin : g_run_level
+      for (genvar i = 0; i < 16; i++) begin : g_node
+        if (i < (16 >> level)) begin : g_used
+          prefix_node #(.INVERTED(level % 2 == 1), .PROPAGATE(i > 0)) u_node (
+            .generate_high  (run_less[level-1][2*i+1]),
+            .propagate_high (run_equal[level-1][2*i+1]),
+            .generate_low   (run_less[level-1][2*i]),
+            .propagate_low  (run_equal[level-1][2*i]),
+            .generate_out   (run_less[level][i]),
+            .propagate_out  (run_equal[level][i])
+          );
+        end else begin : g_unused
+          assign run_less[level][i]  = 1'b0;
+          assign run_equal[level][i] = 1'b0;
         end
       end
-
-      assign less[compare] = ~less_level[4][0];
     end
 
-    assign candidate = (merge & (keep | ~less[0])) ? source : run;
+    for (genvar copy = 0; copy < 4; copy++) begin : g_run_root
+      prefix_node #(.INVERTED(1'b0), .PROPAGATE(1'b0)) u_node (
+        .generate_high  (run_less[3][1]),
+        .propagate_high (run_equal[3][1]),
+        .generate_low   (run_less[3][0]),
+        .propagate_low  (1'b0),
+        .generate_out   (run_not_less[copy]),
+        .propagate_out  ()
+      );
+
+      assign take_source[copy] = merge & (keep | run_not_less[copy]);
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_candidate
+      loop_select u_select (
+        .select    (take_source[i / 4]),
+        .when_low  (run[i]),
+        .when_high (source[i]),
+        .out       (candidate[i])
+      );
+    end
 
     // A first update writes the candidate over the stale record
     assign held = take ? candidate : stored;
 
-    assign bank_din[16*field +: 16] = less[1] ? candidate : held;
+    // ------------------------------------------------------------------------
+    // Candidate into stored record, in the write cycle
+    // ------------------------------------------------------------------------
+
+    // The same tree in kit cells. Its first level takes the read data on the
+    // select pin, with both outcomes worked out from registers, so the scan
+    // bypass multiplexer is folded into it. The root is repeated, one copy
+    // for every four select pins, so that no buffer tree follows it.
+    logic [15:0] stored_low;
+    logic [15:0] stored_high;
+    logic [15:0] bottom_low;
+    logic [15:0] bottom_high;
+    logic [15:0] top_low;
+    logic [15:0] top_high;
+    logic [15:0] less_when_low;
+    logic [15:0] less_when_high;
+    logic [15:0] differ_when_low;
+    logic [15:0] differ_when_high;
+
+    assign stored_low  = scan_mode ? bypass : 16'h0000;
+    assign stored_high = scan_mode ? bypass : 16'hFFFF;
+    assign bottom_low  = MAXIMUM ? stored_low : candidate;
+    assign bottom_high = MAXIMUM ? stored_high : candidate;
+    assign top_low     = MAXIMUM ? candidate : stored_low;
+    assign top_high    = MAXIMUM ? candidate : stored_high;
+
+    assign less_when_low    = {~bottom_low[15], bottom_low[14:0]} | ~{~top_low[15], top_low[14:0]};
+    assign less_when_high   = {~bottom_high[15], bottom_high[14:0]} | ~{~top_high[15], top_high[14:0]};
+    assign differ_when_low  = bottom_low ^ top_low;
+    assign differ_when_high = bottom_high ^ top_high;
+
+    logic [15:0] write_less  [4];
+    logic [15:0] write_equal [4];
+    logic [3:0]  keep_stored;
+
+    for (genvar i = 0; i < 16; i++) begin : g_input
+      loop_select u_less (
+        .select    (read[i]),
+        .when_low  (less_when_low[i]),
+        .when_high (less_when_high[i]),
+        .out       (write_less[0][i])
+      );
+
+      // Bit 0 needs no equal term, since no lower bit follows it
+      if (i > 0) begin : g_equal
+        loop_select u_equal (
+          .select    (read[i]),
+          .when_low  (differ_when_low[i]),
+          .when_high (differ_when_high[i]),
+          .out       (write_equal[0][i])
+        );
+      end else begin : g_no_equal
+        assign write_equal[0][i] = 1'b0;
+      end
+    end
+
+    for (genvar level = 1; level <= 3; level++) begin : g_write_level
+      for (genvar i = 0; i < 16; i++) begin : g_node
+        if (i < (16 >> level)) begin : g_used
+          prefix_node #(.INVERTED(level % 2 == 1), .PROPAGATE(i > 0)) u_node (
+            .generate_high  (write_less[level-1][2*i+1]),
+            .propagate_high (write_equal[level-1][2*i+1]),
+            .generate_low   (write_less[level-1][2*i]),
+            .propagate_low  (write_equal[level-1][2*i]),
+            .generate_out   (write_less[level][i]),
+            .propagate_out  (write_equal[level][i])
+          );
+        end else begin : g_unused
+          assign write_less[level][i]  = 1'b0;
+          assign write_equal[level][i] = 1'b0;
+        end
+      end
+    end
+
+    for (genvar copy = 0; copy < 4; copy++) begin : g_root
+      prefix_node #(.INVERTED(1'b0), .PROPAGATE(1'b0)) u_node (
+        .generate_high  (write_less[3][1]),
+        .propagate_high (write_equal[3][1]),
+        .generate_low   (write_less[3][0]),
+        .propagate_low  (1'b0),
+        .generate_out   (keep_stored[copy]),
+        .propagate_out  ()
+      );
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_select
+      loop_select #(.STRONG(1'b1)) u_select (
+        .select    (keep_stored[i / 4]),
+        .when_low  (candidate[i]),
+        .when_high (held[i]),
+        .out       (bank_din[16*field + i])
+      );
+    end
   end
 
 endmodule

@@ -186,6 +186,8 @@ module shape_accumulator #(
   // --------------------------------------------------------------------------
 
   logic [63:0] bank_dout [BANKS+1];
+  logic [63:0] bank_read [BANKS+1];
+  logic [63:0] bank_bypass [BANKS+1];
   logic [63:0] bank_record [BANKS+1];
 
   for (genvar i = 0; i < BANKS; i++) begin : g_bank
@@ -219,6 +221,9 @@ module shape_accumulator #(
       .bank_addr    (addr),
       .bank_din     (din),
       .bank_dout    (bank_dout[i]),
+      .scan_mode    (scan_mode),
+      .bank_read    (bank_read[i]),
+      .bank_bypass  (bank_bypass[i]),
       .record       (bank_record[i])
     );
 
@@ -233,6 +238,8 @@ module shape_accumulator #(
       .addr          (addr),
       .din           (din),
       .dout          (bank_dout[i]),
+      .read_data     (bank_read[i]),
+      .bypass_data   (bank_bypass[i]),
       .bist_en       (bist_en),
       .bist_men      (bist_men),
       .bist_wen      (bist_wen),
@@ -274,6 +281,9 @@ module shape_accumulator #(
     .bank_addr      (area_addr),
     .bank_din       (area_din),
     .bank_dout      (bank_dout[BANKS]),
+    .scan_mode      (scan_mode),
+    .bank_read      (bank_read[BANKS]),
+    .bank_bypass    (bank_bypass[BANKS]),
     .record         (bank_record[BANKS])
   );
 
@@ -288,6 +298,8 @@ module shape_accumulator #(
     .addr          (area_addr),
     .din           (area_din),
     .dout          (bank_dout[BANKS]),
+    .read_data     (bank_read[BANKS]),
+    .bypass_data   (bank_bypass[BANKS]),
     .bist_en       (bist_en),
     .bist_men      (bist_men),
     .bist_wen      (bist_wen),

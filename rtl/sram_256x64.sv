@@ -14,6 +14,8 @@ module sram_256x64 (
   input  logic [7:0]  addr,
   input  logic [63:0] din,
   output logic [63:0] dout,
+  output logic [63:0] read_data,
+  output logic [63:0] bypass_data,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -147,5 +149,9 @@ module sram_256x64 (
   // --------------------------------------------------------------------------
 
   assign dout = scan_mode ? bypass_q : macro_dout;
+
+  // The lane loops take both and fold the select into their first cells
+  assign read_data   = macro_dout;
+  assign bypass_data = bypass_q;
 
 endmodule
