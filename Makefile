@@ -153,6 +153,7 @@ $(ECO_RESULTS)/eco_1_func.odb: $(ECO_ANALYSIS) flow/eco_timing.tcl flow/eco_sess
 	  ECO_ANALYSIS="$(ECO_ANALYSIS)" ECO_HOLD_SKIP="scan_en res_ready" \
 	  ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
 	  ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
+	  ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25 \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
@@ -254,8 +255,9 @@ $(VIEWS_DIR)/doorway_pa_%.sdc: $(VIEWS_DB) flow/write_mode_sdc.tcl flow/views_co
 views-check:
 	python3 flow/check_views.py --views $(VIEWS_DIR) --tech-lef $(TECH_LEF)
 
-# A view missing, a SPEF cut short and a netlist with an undefined module
-# must each fail, and for that reason
+# A view missing, a SPEF cut short, a netlist with an undefined module and
+# a timing model without the results port's arcs must each fail, and for
+# that reason
 BAD_VIEWS = $(abspath $(BUILD))/views_bad
 
 views-check-fails:
@@ -268,6 +270,9 @@ views-check-fails:
 	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_module --case missing_module
 	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_module --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/missing_module.out 2>&1; \
 	  test $$? -eq 1 && grep -q '^VIEWS FAIL netlist .*not part of the design' $(BAD_VIEWS)/missing_module.out
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/no_results_arcs --case no_results_arcs
+	python3 flow/check_views.py --views $(BAD_VIEWS)/no_results_arcs --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/no_results_arcs.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^VIEWS FAIL liberty fast .*no rising_edge arc from clk' $(BAD_VIEWS)/no_results_arcs.out
 
 # --------------------------------------------------------------------------
 # Own checks of the final layout
@@ -570,8 +575,47 @@ mutants:
 early: gpl
 	$(SIGNOFF) --early $(PLACED_DB) --out $(CI_OUT)/early
 
-# The continuous-integration set: cases, bench with mutants, the flow
-# through global placement, its early sign-off, the floorplan and the
-# scan chain checks
-ci: cases-check mutants early check-floorplan check-floorplan-fails check-gpl-fails \
-    check-chains check-chains-fails
+# --------------------------------------------------------------------------
+# Accumulator lane testbench
+# --------------------------------------------------------------------------
+
+.PHONY: lane-bench lane-bench-fails
+
+# Icarus stops on the saturating adder's sum-cell connections, so the lanes
+# and the kit's cell models are built with Verilator
+LANE_WORK  = $(abspath $(BUILD))/lane_bench
+LANE_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+LANE_RTL   = rtl/area_lane.sv rtl/projection_lane.sv rtl/prefix_node.sv rtl/loop_select.sv \
+             rtl/sum_cell.sv rtl/clock_gate.sv
+LANE_BUILD = verilator --binary -O2 --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+             --x-assign unique --x-initial unique --top-module lane_tb -o lane_tb \
+             tb/lanes/lane_tb.sv $(LANE_RTL) $(LANE_CELLS)/sg13g2_stdcell.v $(LANE_CELLS)/sg13g2_udp.v
+LANE_RUN   = +verilator+rand+reset+2
+
+lane-bench:
+	mkdir -p $(LANE_WORK)
+	$(LANE_BUILD) rtl/saturating_adder.sv --Mdir $(LANE_WORK)/rtl > $(LANE_WORK)/rtl_build.log 2>&1 || \
+	  { tail -20 $(LANE_WORK)/rtl_build.log; false; }
+	$(LANE_WORK)/rtl/lane_tb $(LANE_RUN) > $(LANE_WORK)/rtl.out 2>&1; status=$$?; \
+	  grep "^LANE" $(LANE_WORK)/rtl.out | tail -32; test $$status -eq 0 && grep -q '^LANES PASS' $(LANE_WORK)/rtl.out
+
+# Adder copies with the area field's bit 19 always propagating a carry
+# (the sign-off mutant of saturating_adder.sv line 40) and with bit 21
+# never saturating. Each must fail on a named area sum.
+lane-bench-fails:
+	python3 tests/cases/lanes/break_adder.py --case carry_bit19 --out $(LANE_WORK)/carry_bit19/saturating_adder.sv
+	$(LANE_BUILD) $(LANE_WORK)/carry_bit19/saturating_adder.sv --Mdir $(LANE_WORK)/carry_bit19 \
+	  > $(LANE_WORK)/carry_bit19/build.log 2>&1 || { tail -20 $(LANE_WORK)/carry_bit19/build.log; false; }
+	$(LANE_WORK)/carry_bit19/lane_tb $(LANE_RUN) > $(LANE_WORK)/carry_bit19.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^LANE FAIL area sums ' $(LANE_WORK)/carry_bit19.out
+	python3 tests/cases/lanes/break_adder.py --case no_saturation --out $(LANE_WORK)/no_saturation/saturating_adder.sv
+	$(LANE_BUILD) $(LANE_WORK)/no_saturation/saturating_adder.sv --Mdir $(LANE_WORK)/no_saturation \
+	  > $(LANE_WORK)/no_saturation/build.log 2>&1 || { tail -20 $(LANE_WORK)/no_saturation/build.log; false; }
+	$(LANE_WORK)/no_saturation/lane_tb $(LANE_RUN) > $(LANE_WORK)/no_saturation.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^LANE FAIL area sums ' $(LANE_WORK)/no_saturation.out
+
+# The continuous-integration set: cases, bench with mutants, the lane
+# testbench and its twin, the flow through global placement, its early
+# sign-off, the floorplan and the scan chain checks
+ci: cases-check mutants lane-bench lane-bench-fails early check-floorplan check-floorplan-fails \
+    check-gpl-fails check-chains check-chains-fails

@@ -260,3 +260,54 @@ tested through it. On a board JTAG chain the chip shows its IDCODE after a
 TAP reset and a one-bit BYPASS register for every other instruction but
 BIST_STATUS. There is no TRST pin. The TAP is reset by TMS or by ``rst_n``
 while ``test_mode`` is 0.
+
+8 Timing views
+==============
+
+The hand-off views (``make views``) contain a Liberty model of the chip for
+each corner (``doorway_pa_slow.lib``, ``doorway_pa_typ.lib`` and
+``doorway_pa_fast.lib``), together with the netlist, the SPEF of each
+corner and the SDC of each mode. The models relate the results bus to the
+``clk`` pin with the arcs listed below.
+
+.. list-table:: Results bus arcs of the timing models
+   :header-rows: 1
+
+   * - Pin
+     - Arc from ``clk``
+     - Content
+   * - ``res_clk``
+     - ``rising_edge``
+     - rise and fall of the forwarded clock, each after the rising edge of
+       ``clk`` that causes it
+   * - ``res_data[15:0]``, ``res_valid``
+     - ``rising_edge``
+     - clock to output
+   * - ``res_ready``
+     - ``setup_rising``, ``hold_rising``
+     - checks at the results registers
+
+Only every other rising edge of ``clk`` starts a cycle of ``res_clk``, and
+the bus changes and is sampled at those edges alone. A receiver timed on
+the model must be given this relation, or the timer takes one ``clk``
+period instead of two between launch and capture. With the chip instance
+named ``u_chip``, the lines below complete the constraints of section 3:
+
+.. code-block:: tcl
+
+   create_generated_clock -name res_clk -source [get_pins u_chip/clk] \
+     -divide_by 2 [get_pins u_chip/res_clk]
+   set_multicycle_path -setup 2 -start -from [get_clocks clk] -to [get_clocks res_clk]
+   set_multicycle_path -hold  1 -start -from [get_clocks clk] -to [get_clocks res_clk]
+   set_multicycle_path -setup 2 -end   -from [get_clocks res_clk] -to [get_clocks clk]
+   set_multicycle_path -hold  1 -end   -from [get_clocks res_clk] -to [get_clocks clk]
+
+The model holds the late delays of its corner only, without the derate
+and uncertainty of section 3. Its hold figures are therefore estimates.
+The bus is timed as sign-off times it from the netlist
+(``doorway_pa.v``), the kit's Liberty of one corner, that corner's SPEF
+(``doorway_pa_<corner>.spef``) and ``doorway_pa_func.sdc``. In that SDC
+the results registers run on ``res_clk_div``, and the bus is constrained
+against ``res_clk``, a generated clock on the ``res_clk`` port. Each corner
+must be timed in its own session, because with several corners loaded the
+latency of a generated clock mixes corners.

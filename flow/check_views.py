@@ -36,6 +36,11 @@ NETLIST_LIBS = [
 ]
 
 
+# Arcs from clk that the results port needs in every timing model
+RESULTS_OUTPUTS = ["res_clk", "res_valid"] + ["res_data[%d]" % bit for bit in range(16)]
+RESULTS_CHECKS  = {"res_ready": ("setup_rising", "hold_rising")}
+
+
 def label(view):
     return "%s %s" % (view, FILES[view])
 
@@ -85,6 +90,87 @@ def read_netlist(arguments, log):
         return ["VIEWS FAIL %s: no cell count from Yosys" % label("netlist")], status
     return ["VIEWS PASS %s: Yosys hierarchy check of %s on the kit's Liberty, %s cells"
             % (label("netlist"), TOP, cells[-1])], status
+
+
+def liberty_groups(path):
+    """Groups of a Liberty file as (kind, argument, attributes, children)."""
+    root = ("file", "", {}, [])
+    stack = [root]
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            opened = re.match(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$', line)
+            simple = re.match(r'^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$', line)
+            complex_attribute = re.match(r'^(\w+)\s*\((.*)\)\s*;$', line)
+            if not line:
+                continue
+            if opened:
+                group = (opened.group(1), opened.group(2), {}, [])
+                stack[-1][3].append(group)
+                stack.append(group)
+            elif line == "}":
+                if len(stack) == 1:
+                    raise ValueError("line %d closes no group" % number)
+                stack.pop()
+            elif simple:
+                stack[-1][2][simple.group(1)] = simple.group(2)
+            elif complex_attribute:
+                stack[-1][2][complex_attribute.group(1)] = complex_attribute.group(2)
+            else:
+                raise ValueError("line %d not parsed: %s" % (number, line[:60]))
+    if len(stack) != 1:
+        raise ValueError("%d groups not closed" % (len(stack) - 1))
+    return root
+
+
+def results_arcs(path):
+    """The results port's arcs from clk, as a problem or None and a summary."""
+    try:
+        root = liberty_groups(path)
+    except (OSError, ValueError) as error:
+        return "results arcs not read, %s" % error, ""
+
+    pins = {}
+    def collect(group):
+        for child in group[3]:
+            if child[0] == "pin":
+                pins[child[1]] = child
+            collect(child)
+    collect(root)
+
+    def arcs(pin):
+        return [(timing[2].get("timing_type"), {table[0] for table in timing[3]})
+                for timing in pins.get(pin, ("", "", {}, []))[3]
+                if timing[0] == "timing" and timing[2].get("related_pin") == "clk"]
+
+    for pin in RESULTS_OUTPUTS:
+        found = [tables for kind, tables in arcs(pin) if kind == "rising_edge"]
+        if not found or not {"cell_rise", "cell_fall"} <= found[0]:
+            return "no rising_edge arc from clk with rise and fall delays to %s" % pin, ""
+    for pin, kinds in RESULTS_CHECKS.items():
+        for kind in kinds:
+            if kind not in [found for found, _ in arcs(pin)]:
+                return "no %s arc from clk to %s" % (kind, pin), ""
+
+    def table(pin, kind, name, attribute="values"):
+        timing = next(timing for timing in pins[pin][3]
+                      if timing[0] == "timing" and timing[2].get("timing_type") == kind)
+        group = next(child for child in timing[3] if child[0] == name)
+        return [float(value) for value in group[2][attribute].strip('"').split(",")]
+
+    try:
+        delays = [table(pin, "rising_edge", name)[0] for pin in RESULTS_OUTPUTS[1:]
+                  for name in ("cell_rise", "cell_fall")]
+        load = table("res_valid", "rising_edge", "cell_rise", "index_1")[0]
+        clock = table("res_clk", "rising_edge", "cell_rise")[0]
+        setup = max(table("res_ready", "setup_rising", name)[0] for name in ("rise_constraint", "fall_constraint"))
+        hold = max(table("res_ready", "hold_rising", name)[0] for name in ("rise_constraint", "fall_constraint"))
+    except (KeyError, ValueError, StopIteration) as error:
+        return "results arc tables not read, %s" % error, ""
+
+    return None, ("results arcs from clk to res_clk (%.2f ns), res_valid and res_data[15:0] "
+                  "(%.2f to %.2f ns) at %g pF, res_ready setup %.2f ns and hold %.2f ns"
+                  % (clock, min(delays), max(delays), load, setup, hold))
 
 
 def run(command, environment, log):
@@ -141,6 +227,10 @@ def judge(reader, arguments):
             line = "VIEWS FAIL %s: reader exited %d, see %s" % (label(view), status, log)
         else:
             line = found[0]
+        if view.startswith("liberty ") and line.startswith("VIEWS PASS"):
+            problem, summary = results_arcs(os.path.join(arguments.views, FILES[view]))
+            line = ("VIEWS FAIL %s: %s" % (label(view), problem) if problem
+                    else "%s, %s" % (line, summary))
         verdicts.append((view, line))
     return verdicts
 

@@ -76,6 +76,7 @@ export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 
 export TARGET_UTILIZATION = 0.53
+export DIE_AREA_LIMIT     = 7518000
 export DONT_BUFFER_PORTS  = 1
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

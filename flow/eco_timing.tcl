@@ -204,6 +204,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Macro outputs above their 64 fF limit. Read data that reaches a lane's
+# first cells over a long wire gave 81 fF at the slow corner. A buffer at
+# the pin takes every load.
+set output_plan {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName /]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [$net capacitance [sta::cmd_scene] max] * 1e12 < $::env(ECO_MACRO_OUTPUT_PF)} {
+      continue
+    }
+    lappend output_plan [get_full_name $pin]
+  }
+}
+
 # Gates without a larger size that drive long nets on paths near the
 # setup limit (an a21oi_2 into 280 fF gave a 1.8 ns slew on a bank's
 # write data in r17). Register outputs are left to sizing, because a
@@ -220,8 +244,12 @@ foreach net [get_nets *] {
   if {[get_full_name $driver] in $register_outputs} {
     continue
   }
+  # A net near its slew or capacitance limit is buffered whatever its
+  # slack: an xnor2_1 into one load 200 fF away gave 2.70 ns against 2.51
   set name [get_full_name $driver]
-  if {[dict exists $drive_plan $name] || [setup_slack $driver] > $::env(ECO_DRIVE_SLACK)} {
+  set heavy [expr {[get_property $driver slew_max] > $::env(ECO_GATE_SLEW) ||
+                   [$net capacitance [sta::cmd_scene] max] * 1e12 > $::env(ECO_GATE_PF)}]
+  if {[dict exists $drive_plan $name] || (!$heavy && [setup_slack $driver] > $::env(ECO_DRIVE_SLACK))} {
     continue
   }
   if {[regexp {_(buf|inv|dlygate)} [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -317,7 +345,7 @@ foreach entry $analysis {
 }
 
 puts "eco_timing: [dict size $hold_plan] hold pins, [dict size $drive_plan] long wires,\
-  [dict size $size_plan] buffers, [llength $clock_plan] clock pins"
+  [llength $output_plan] macro outputs, [dict size $size_plan] buffers, [llength $clock_plan] clock pins"
 
 # --------------------------------------------------------------------------
 # Repair
@@ -375,6 +403,22 @@ dict for {name loads} $drive_plan {
   lassign [pin_location [get_pins $name]] x y
   insert_chain $block [$driver getNet] $iterms $::env(ECO_DRIVE_CELL) eco_drive_$index $x $y
   puts $plan [list drive eco_drive_$index $name $loads]
+  incr index
+}
+
+set index 0
+foreach name $output_plan {
+  set driver [sta::sta_to_db_pin [get_pins $name]]
+  set net [$driver getNet]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  lassign [pin_location [get_pins $name]] x y
+  insert_chain $block $net $iterms $::env(ECO_MACRO_OUTPUT_CELL) eco_output_$index $x $y
+  puts $plan [list output eco_output_$index $name]
   incr index
 }
 

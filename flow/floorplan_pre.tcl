@@ -15,6 +15,8 @@
 #
 # Tree and repair growth is taken as 18%, the middle of the 15 to 20%
 # seen on this kit, so the final placed database lands on the target.
+# The outline was fixed at RTL freeze at a die area of at most
+# DIE_AREA_LIMIT, so the core never grows past the rows that fit in it.
 
 source [file join [file dirname [info script]] pad_order.tcl]
 
@@ -100,6 +102,14 @@ set growth      1.18
 set final_cells [expr {$cell_area * $growth}]
 set core_area   [expr {($final_cells + $macro_area) / $::env(TARGET_UTILIZATION)}]
 set core_height [expr {ceil($core_area / $core_width / $row_unit) * $row_unit}]
+
+set height_limit [expr {$::env(DIE_AREA_LIMIT) / $die_width - 2 * $core_y}]
+set height_limit [expr {floor($height_limit / $row_unit + 1e-6) * $row_unit}]
+if {$core_height > $height_limit} {
+  puts [format "Floorplan size: core height %.2f um held to %.2f um by the die area limit" \
+    $core_height $height_limit]
+  set core_height $height_limit
+}
 set die_height  [expr {$core_height + 2 * $core_y}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -71,11 +71,14 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
 
-# A driver may stay unannotated only without a net, or on a bond-pad net,
-# which joins a port to its pad cell by abutment and has no wire.
+# A driver may stay unannotated only without a net, on a net with no load,
+# or on a bond-pad net, which joins a port to its pad cell by abutment. None
+# of these has a wire. A driver without a load is listed, because it is
+# dead logic that the design still carries.
 set unannotated 0
 set partial     0
 set floating    0
+set loadless    {}
 set pad_nets    0
 set unexpected  {}
 set section     ""
@@ -103,6 +106,10 @@ foreach line [split $report "\n"] {
     incr floating
     continue
   }
+  if {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    lappend loadless $name
+    continue
+  }
   set pad_net 1
   foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
     if {![string match sg13g2_IOPad* [get_property $cell ref_name]]} {
@@ -123,12 +130,16 @@ close $spef
 
 if {[llength $unexpected]} {
   verdict $view 0 "[llength $unexpected] drivers unannotated on nets with wires, [lindex $unexpected 0] first"
-} elseif {$floating + $pad_nets != $unannotated} {
-  verdict $view 0 "$unannotated drivers unannotated, [expr {$floating + $pad_nets}] of them understood"
+} elseif {$floating + [llength $loadless] + $pad_nets != $unannotated} {
+  verdict $view 0 "$unannotated drivers unannotated, [expr {$floating + [llength $loadless] + $pad_nets}] of them understood"
 } elseif {$partial > 0} {
   verdict $view 0 "$partial drivers partially unannotated"
 } else {
-  verdict $view 1 "capacitance unit $capacitance_unit, unannotated only $floating drivers without a net and $pad_nets on bond-pad nets"
+  foreach name $loadless {
+    puts "Driver without a load: $name"
+  }
+  set first [expr {[llength $loadless] ? ", [lindex $loadless 0] first" : ""}]
+  verdict $view 1 "capacitance unit $capacitance_unit, unannotated only $floating drivers without a net, [llength $loadless] without a load$first, and $pad_nets on bond-pad nets"
 }
 
 exit $::failed

@@ -49,6 +49,10 @@ set_disable_timing -from A1 -to X [get_cells u_core.u_clocks.u_res_clk_mux.u_cel
 # instead of unclocked.
 set_case_analysis 0 [register_pins *.bypass_q* Q]
 
+# The 256x64 wrappers pass the register out to their lanes, and synthesis
+# names it after that port
+set_case_analysis 0 [register_pins u_core.u_accumulator.*.bypass_data* Q]
+
 # --------------------------------------------------------------------------
 # Reset and SPI port
 # --------------------------------------------------------------------------

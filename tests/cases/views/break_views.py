@@ -32,10 +32,36 @@ def missing_module(source, target):
         handle.write(text)
 
 
+def no_results_arcs(source, target):
+    """The results pins without timing groups, as the model writer alone leaves them."""
+    with open(source) as handle:
+        lines = handle.readlines()
+    kept = []
+    pin = ""
+    depth = 0
+    skip_from = None
+    for line in lines:
+        opened = re.match(r'^\s*pin\("([^"]+)"\) \{', line)
+        if opened:
+            pin = opened.group(1)
+        if skip_from is None and pin.startswith("res_") and line.strip() == "timing() {":
+            skip_from = depth
+        depth += line.count("{") - line.count("}")
+        if skip_from is None:
+            kept.append(line)
+        elif depth == skip_from:
+            skip_from = None
+    if len(kept) == len(lines):
+        sys.exit("break_views: no timing group of a results pin in %s" % source)
+    with open(target, "w") as handle:
+        handle.writelines(kept)
+
+
 CASES = {
-    "missing_lef":    ("doorway_pa.lef", None),
-    "cut_spef":       ("doorway_pa_slow.spef", cut_spef),
-    "missing_module": ("doorway_pa.v", missing_module),
+    "missing_lef":     ("doorway_pa.lef", None),
+    "cut_spef":        ("doorway_pa_slow.spef", cut_spef),
+    "missing_module":  ("doorway_pa.v", missing_module),
+    "no_results_arcs": ("doorway_pa_fast.lib", no_results_arcs),
 }
 
 
