@@ -26,7 +26,7 @@ release run r19 (`runs/r19_release_1_0.rst`) built the chip with
 `make signoff NUM_CORES=10` in one uninterrupted run from a clean
 checkout and an empty build folder, and gave SIGNOFF OPEN: setup misses
 by 0.149 ns in the area bank's one-cycle read-modify-write, and the
-top-layer item is a fault of the command. Every other sign-off group and
+top-layer item cannot judge this level's signal layers. Every other sign-off group and
 every own check passes. The run started at 5592f54, and its checkout was
 moved to 26b3b95, which changes only the open-item list and the records,
 before the sign-off step. The extra rules of the kit's DRC deck are left
@@ -46,7 +46,7 @@ Every figure below is from r19 unless the row names another run.
 | Clock slew | 150 ps | 114.5 ps at typical | r19, 26b3b95, sign-off | met |
 | Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r19, 26b3b95, sign-off | met |
 | Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r19, 26b3b95, sign-off | met |
-| Signal layers | Metal1 to Metal5 | 57,919 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r19, 26b3b95, own check | met by own check, sign-off item listed as a tool fault |
+| Signal layers | Metal1 to Metal5 | 57,919 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r19, 26b3b95, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
 | Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r19, 26b3b95, bench | met |
 | Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r19, 26b3b95, bench | met |
 | BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r19, 26b3b95, bench and own check | met |
@@ -85,8 +85,10 @@ in the area bank's one-cycle read-modify-write misses by 0.149 ns on 37
 write-data endpoints after five attempts (the closure table in the
 release record); what remains is the depth of the area lane's adder after
 the SRAM's 5.4 ns access, which an RTL change of that update would reach.
-Sign-off's top-layer item is a fault of the command: it counts the 45
-bond-pad port pins on TopMetal2, and `make wire-layers` stands in. The
+Sign-off's top-layer item counts port pins with the nets, as its
+documentation states, and at this level the 45 signal ports are the bond
+pads on TopMetal2, so it cannot judge the signal layers; `make
+wire-layers` stands in. The
 cell count stays above the planned 31,000 at every accepted
 `DIRECTIONS`, and is neither padded nor cut.
 
@@ -129,7 +131,7 @@ their bad inputs.
 | `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/base/doorway_pa.gds` |
 | `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then one repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
 | `make views` | the hand-off views of the database of record in `build/views/` (section below) |
-| `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF and an undefined cell |
+| `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF, an undefined cell and a timing model without the results port's arcs |
 | `make loop-report` | slack of the one-cycle macro loops at the slow corner, enables and addresses included, on the database of record and the views' SPEF |
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
 | `make signoff` | everything above from a clean checkout, through `make eco` and `make views`, the whole `signoff run --record` on the ECO's database, then the own checks on the same database |
@@ -152,11 +154,16 @@ each view once with a tool that uses it.
 | GDS with seal ring and fill | `doorway_pa.gds` | copy of the finished GDS | KLayout: one top cell `doorway_pa`, shapes on the seal-ring layer and on the fill datatype |
 | Abstract | `doorway_pa.lef` | `write_abstract_lef` | OpenROAD with the kit's technology LEF: macro found, every pin has a shape, no warning |
 | Netlist | `doorway_pa.v` | `write_verilog`, without fill, decap, pad filler, corner and bond-pad cells | Yosys `hierarchy -check` against the kit's Liberty |
-| Timing model, per corner | `doorway_pa_{slow,typ,fast}.lib` | `write_timing_model` in the functional mode, one OpenROAD session per corner | OpenSTA: read without warning, a pin for each netlist port, timing arcs present |
+| Timing model, per corner | `doorway_pa_{slow,typ,fast}.lib` | `write_timing_model` in the functional mode, one OpenROAD session per corner, results pins from a second model | OpenSTA: read without warning, a pin for each netlist port, timing arcs present, and arcs from `clk` to every results pin |
 | Parasitics, per corner | `doorway_pa_{slow,typ,fast}.spef` | OpenRCX with the kit's nominal rules; capacitance times 1.12 (slow) and 0.88 (fast) through `*C_UNIT`, as sign-off takes it | OpenSTA `read_spef` on the netlist: no warning, only unconnected outputs and bond-pad nets unannotated |
 | Constraints, per mode | `doorway_pa_{func,bist,shift,capture}.sdc` | `write_sdc` after the mode's constraints, clocks propagated, one session per mode | OpenSTA on the netlist and typical Liberty: read without warning, `check_setup` clean, timed |
 
-The timing models carry no arcs for the results port, because it runs on
-the divided clock and `write_timing_model` relates arcs only to clocks
-defined on input ports. `scan_en` and `test_mode` are constant in the
-functional mode and have none either.
+The timing models relate the results port to `clk`, with clock-to-output
+arcs to `res_clk`, `res_valid` and `res_data[15:0]` and the setup and hold
+checks of `res_ready`. `write_timing_model` gives arcs only to clocks whose
+source is a port, and `res_clk_div` starts on the divider buffer. For that
+reason `flow/write_views.tcl` writes a second model in which `clk` is a
+further source of `res_clk_div`, and takes the results pins from it. Only
+every other rising edge of `clk` moves the bus, which a receiver timed on
+the model must be told (`doc/integration.rst`, section 8). `scan_en` and
+`test_mode` are constant in the functional mode and have no arcs.
