@@ -136,7 +136,9 @@ The runs are selected by ``+test`` and listed below.
    * - ``overflow``
      - A line of merging runs at the full camera rate (FIFO_OVERFLOW, no
        record), 4,097 lines (LINE_OVERFLOW), each followed by an ordinary
-       frame.
+       frame. On lines 1,449 and 1,450 of the long frame a particle's
+       direction 9 minimum falls from 4,097 to 4,091, so bit 12 alone
+       decides a projection lane's compare.
    * - ``accumulator``
      - A frame whose second line first merges six particles into one label
        and then updates another label twelve times and merges a particle

@@ -1267,11 +1267,17 @@ def case_overflow():
     case.read_bits(ADDR_STATUS, 0x1F, 0x01)
     case.write(ADDR_STATUS, 0x1F)
 
-    # 4,097 lines: the run on line 4,096 discards the frame
+    # 4,097 lines: the run on line 4,096 discards the frame. The particle
+    # on lines 1,449 and 1,450 takes its direction 9 minimum from 4,096 to
+    # below it, so bit 12 alone decides the compare.
     rows = []
     for y in range(4097):
         if y % 100 < 5 and y < 4000:
             rows.append([(1, 2)])
+        elif y == 1449:
+            rows.append([(0, 0)])
+        elif y == 1450:
+            rows.append([(0, 3)])
         elif y >= 4090:
             rows.append([(0, 1)])
         else:
