@@ -12,8 +12,8 @@ with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
 interrupt, the test pins and the core supplies take the other edges. The
 pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
 the test specification (``doc/test.rst``) the production test. Figures
-marked r19 come from the release run of the database of record
-(``runs/r19_release_1_0.rst``).
+marked r21 come from the release run of the database of record
+(``runs/r21_release_1_1.rst``).
 
 1 Board
 =======
@@ -219,13 +219,13 @@ HIST_CLEAR.
 6 Power
 =======
 
-The power and the static IR drop of the release database (run r19) are
+The power and the static IR drop of the release database (run r21) are
 given below for the dense-scene workload and for the BIST run, in which
 every macro is accessed in every core cycle. Both drops stay under the
 specification's 2% at 1.25 times the power, which is 1.6% at the
 simulated power.
 
-.. list-table:: Power and IR drop, run r19
+.. list-table:: Power and IR drop, run r21
    :header-rows: 1
 
    * - Case
@@ -236,16 +236,16 @@ simulated power.
      - Source
    * - Dense-scene workload
      - 101.0 mW (typical corner)
-     - 0.63%
-     - 0.54%
+     - 0.58%
+     - 0.50%
      - the simulated power
-     - r19 sign-off
+     - r21 sign-off
    * - BIST run, all 11 macros
-     - 115.49 mW (slow corner)
-     - 1.50%
-     - 1.33%
-     - 1.25 times the power (144.4 mW)
-     - r19, ``make ir-bist``
+     - 115.18 mW (slow corner)
+     - 1.22%
+     - 1.16%
+     - 1.25 times the power (144.0 mW)
+     - r21, ``make ir-bist``
 
 The BIST run is the worse case for the supply. A BIST destroys the memory contents,
 so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.

@@ -225,3 +225,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.18
      - r19_release_1_0.rst
+   * - r20 lane trial
+     - 727a4a9 (first lane RTL, not on main), empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.154 (16 endpoints)
+     - -0.75
+     - 0.029 fast
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.25
+     - r20_lane_trial.rst
+   * - r21 release 1.1
+     - 42f2203, empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.256 (3 endpoints)
+     - -0.34
+     - -0.003 fast (1 endpoint)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.24
+     - r21_release_1_1.rst

@@ -14,83 +14,91 @@ chip is one flat level, `doorway_pa`, with its pad ring, built at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.0 (run r19, after the
+The picture is the database of record of release 1.1 (run r21, after the
 timing ECO): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
 unit, inside the pad ring.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 26b3b95. **The design is not signed off.** Its
-release run r19 (`runs/r19_release_1_0.rst`) built the chip with
+Release 1.1 is commit 42f2203. **The design is not signed off.** Its
+release run r21 (`runs/r21_release_1_1.rst`) built the chip with
 `make signoff NUM_CORES=10` in one uninterrupted run from a clean
-checkout and an empty build folder, and gave SIGNOFF OPEN: setup misses
-by 0.149 ns in the area bank's one-cycle read-modify-write, and the
-top-layer item cannot judge this level's signal layers. Every other sign-off group and
-every own check passes. The run started at 5592f54, and its checkout was
-moved to 26b3b95, which changes only the open-item list and the records,
-before the sign-off step. The extra rules of the kit's DRC deck are left
-out of the release run, as a sign-off release of over 10,000 cells does;
-they last ran in r10 and found no marker.
+checkout of 42f2203 and an empty build folder, and gave SIGNOFF FAIL:
+the slack group failed on three setup endpoints in the statistics unit
+(-0.256 ns) and one scan hop's hold at the fast corner (-0.003 ns), which
+the release commit's open-item list did not name. The top-layer item
+stood under its row. Every other sign-off group passed, and every own
+check but utilization (54.78%). The one-cycle macro loops, which held
+release 1.0 open, now meet setup with 0.42 ns or more at sign-off and
+0.32 ns or more on the flow's database before the ECO. The extra rules of
+the kit's DRC deck are left out of the release run, as a sign-off release
+of over 10,000 cells does; they last ran in r10 and found no marker.
 
-Every figure below is from r19 unless the row names another run.
+Every figure below is from r21 at 42f2203 unless the row names another
+run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.149 ns, 37 endpoints, TNS -2.21 ns: the area bank's read data into its own write data through the area lane's adder; met at typical (2.75 ns) and fast (3.55 ns) | r19, 26b3b95, sign-off | open |
-| Setup, shift and capture | 20 MHz test clock | 4.66 ns at slow | r19, 26b3b95, sign-off | met |
-| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.182 ns slow, 0.107 ns typical, 0.056 ns fast | r19, 26b3b95, sign-off | met |
-| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.182 ns slow, 0.104 ns typical, 0.024 ns fast | r19, 26b3b95, sign-off | met |
-| Reset recovery and removal | closed | recovery 0.334 ns, removal 0.130 ns at worst | r19, 26b3b95, sign-off | met |
-| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.52 ns at fast) | r19, 26b3b95, sign-off | met |
-| Clock slew | 150 ps | 114.5 ps at typical | r19, 26b3b95, sign-off | met |
-| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r19, 26b3b95, sign-off | met |
-| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r19, 26b3b95, sign-off | met |
-| Signal layers | Metal1 to Metal5 | 57,919 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r19, 26b3b95, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
-| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r19, 26b3b95, bench | met |
-| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r19, 26b3b95, bench | met |
-| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r19, 26b3b95, bench and own check | met |
-| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 11 of 11 runs on RTL; gatesim 22 of 22 (synthesized and final netlists, four initial states each) | r19, 26b3b95, sign-off | met |
-| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r19, 26b3b95, sign-off | met |
-| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors and why no port-level test reaches them are in `doc/verification.rst` | r19, 26b3b95, sign-off | met |
-| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r19, 26b3b95, sign-off | met |
-| Cells | about 31,000 (DIRECTIONS 12 to 18) | 45,858 logic cells at DIRECTIONS 12 (no ABC buffers) | r19, 26b3b95, sign-off | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 53.82%: 1,184,270 um2 of cells and 919,551 um2 of macros over 3,909,290 um2 of core | r19, 26b3b95, own check | met (53% within 1 point) |
-| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2120.58 um, 7,470,803 um2; at exactly 53% the final cells would need 3523.00 x 2142.05 um (7,546,452 um2) | r19, 26b3b95, sign-off | met |
-| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes, with a position code on all 8,228 scan registers and 0 bits unknown after either capture | r19, 26b3b95, own checks | met |
-| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.63%, VSS 0.54% at 101.0 mW (dense-scene frame, typical corner) | r19, 26b3b95, sign-off | met |
-| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.50%, VSS 1.33% at 144.4 mW (1.25 times the BIST run's 115.5 mW) | r19, 26b3b95, own check | met |
-| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.546 ns slow, 0.343 ns fast (r10: 1.751 and 0.753); SRAMs ahead of the `clk` register mean by 0.91 to 1.17 ns slow (0.91 ns for `g_bank[3]`, behind the ECO's clock pin buffer); `pix_clk` port registers 0.14 ns from the mean at slow; every leaf within 8 sinks | r19, 26b3b95, own check | met |
-| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 499,059 instances, 66,691 nets, 0 opens, 0 shorts; antennas pass | r19, 26b3b95, sign-off | met, extra rules not run |
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.256 ns, 3 endpoints, TNS -0.34 ns: statistics `capture_projection[272]` to `extent[143]`, whose last gate (nor2_1) drives 135 fF after the ECO's route; met at typical (2.93 ns) and fast (3.67 ns) | r21, 42f2203, sign-off | open |
+| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | sign-off: area bank 0.861 ns, `g_bank[0..5]` 1.336, 1.338, 1.444, 0.535, 0.453, 0.419 ns, `eq_table` 1.600 ns; flow database before the ECO: 0.802, 1.235, 1.236, 1.308, 0.383, 0.353, 0.316, 1.733 ns (the area lane's register side 0.230 ns) | r21, 42f2203, path reports | met |
+| Setup, shift and capture | 20 MHz test clock | 4.42 ns at slow | r21, 42f2203, sign-off | met |
+| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.203 ns slow, 0.116 ns typical, -0.003 ns fast (one scan hop, `g_bank[4]` `record[21]` to `operand[20]`/SCD) | r21, 42f2203, sign-off | open |
+| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.181 ns slow, 0.109 ns typical, -0.003 ns fast (the same hop) | r21, 42f2203, sign-off | open |
+| Reset recovery and removal | closed | recovery 0.672 ns, removal 0.145 ns at worst | r21, 42f2203, sign-off | met |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.23 ns at slow) | r21, 42f2203, sign-off | met |
+| Clock slew | 150 ps | 144.0 ps | r21, 42f2203, sign-off | met |
+| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner (the ECO buffered one macro output) | r21, 42f2203, sign-off | met |
+| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r21, 42f2203, sign-off | met |
+| Signal layers | Metal1 to Metal5 | 64,082 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r21, 42f2203, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
+| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r21, 42f2203, bench | met |
+| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r21, 42f2203, bench | met |
+| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r21, 42f2203, bench and own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL; gatesim 24 of 24; lane testbench 53,469 checks (`make lane-bench`, CI of 42f2203) | r21, 42f2203, sign-off | met |
+| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r21, 42f2203, sign-off | met |
+| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the survivors are in `doc/verification.rst`, and `saturating_adder.sv:40` is killed by the lane testbench | r21, 42f2203, sign-off | met |
+| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r21, 42f2203, sign-off | met |
+| Cells | about 31,000 (DIRECTIONS 12 to 18) | 47,682 cells at DIRECTIONS 12, buffers and ties aside | r21, 42f2203, sign-off | over the plan at every accepted DIRECTIONS |
+| Utilization | 53% | 54.78%: 1,239,409 um2 of cells and 919,551 um2 of macros over 3,941,073 um2 of core | r21, 42f2203, own check | open (outside 53% +/- 1 point) |
+| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2131.92 um, 7,510,822 um2, the core held to the rows that fit the outline; at exactly 53% the final cells would need 3523.00 x 2179.17 um | r21, 42f2203, sign-off | met |
+| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes | r21, 42f2203, own checks | met |
+| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.58%, VSS 0.50% at 101.0 mW (dense-scene frame, typical corner) | r21, 42f2203, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.22%, VSS 1.16% at 144.0 mW (1.25 times the BIST run's 115.2 mW) | r21, 42f2203, own check | met |
+| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.840 ns slow, 0.516 ns fast; SRAMs ahead of the `clk` register mean by 1.39 to 1.45 ns slow and 0.63 ns fast; every leaf within 8 sinks | r21, 42f2203, own check | met |
+| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 0 opens, 0 shorts; antennas pass | r21, 42f2203, sign-off | met, extra rules not run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 of 13 read back; each Liberty view has arcs from `clk` to `res_clk`, `res_valid`, `res_data[15:0]` and the checks of `res_ready` | r21, 42f2203, own check | met |
 
 ### Closed in this release
 
-Against release candidate r15 (rebuilt to the byte by the clean run r16),
-the ECO now times the routed chip in every test mode and corner before
-its repair round, and mends what that shows: hold in every mode and
-corner is met (it was -0.343 ns on the chain hops out of the results
-registers and -0.019 ns at the fast corner), the clock pin slew (201.5
-ps), the bank write-data pins' slew (1.06 ns against 0.595 ns) and a
-register output's capacitance (310 fF) pass, and setup went from
--0.273 ns on 41 endpoints to -0.149 ns on 37. Against r10, the lane clock
-gates sit at the register mean (the `clk` register skew fell from
-1.75 ns to 0.546 ns at the slow corner), the flow's extracted slack
-equals sign-off's, reset recovery and the clock port skew pass, and the
-SPI and JTAG pads meet their 9.5 pF load.
+The one-cycle read-modify-write loops of the accumulator are closed in
+the RTL. The area lane sums the source record and the run from registers
+during the read access, so the write cycle holds a two-operand sum, and
+both lanes' loop trees are kit cells that keep their depth through
+synthesis, with the scan bypass select folded into the read data's first
+cell (stage table and trial in `runs/r20_lane_trial.rst`). Against r19,
+the area bank's loop went from -0.149 ns to 0.861 ns at sign-off and
+`g_bank[4]`'s from -0.054 ns to 0.453 ns. The Liberty views now carry the
+results bus, and the top-layer row states why the check cannot judge
+this level.
 
 ### Open
 
-Two rows of `signoff/pending` stay, each with its figure and cause. Setup
-in the area bank's one-cycle read-modify-write misses by 0.149 ns on 37
-write-data endpoints after five attempts (the closure table in the
-release record); what remains is the depth of the area lane's adder after
-the SRAM's 5.4 ns access, which an RTL change of that update would reach.
+Three items miss and are listed in `signoff/pending` after the run; the
+release commit 42f2203 listed only the top-layer row, so its list was
+untrue for r21, and no second release run was made:
+
+* setup at three statistics registers, -0.256 ns after the ECO's route
+  (the ECO's estimate before routing was +0.06 ns);
+* hold at one scan hop in `g_bank[4]`, -0.003 ns at the fast corner;
+* utilization 54.78%, because the die is held to the frozen outline
+  while the cells grew 25% through tree and repair against the 18%
+  planned.
+
 Sign-off's top-layer item counts port pins with the nets, as its
 documentation states, and at this level the 45 signal ports are the bond
 pads on TopMetal2, so it cannot judge the signal layers; `make
-wire-layers` stands in. The
-cell count stays above the planned 31,000 at every accepted
-`DIRECTIONS`, and is neither padded nor cut.
+wire-layers` stands in. The cell count stays above the planned 31,000 at
+every accepted `DIRECTIONS`, and is neither padded nor cut.
 
 ## Layout of the repository
 
