@@ -953,39 +953,46 @@ utilization target allows::
     die width    = 2 (IO offset + corner) + 36 x 80 + 3 x 1
                  = 2 (140 + 180) + 2880 + 3                     = 3523 um
     core width   = die width - 2 (IO offset + pad length + ring space)
-                 = 3523 - 2 (140 + 180 + 40)                    = 2802.7 um
-    core height  = (1.18 A_cells + A_macros) / 0.53 / core width
-    die height   = core height + 2 x 362.88
+                 = 3523 - 2 (140 + 180 + 27)                    = 2828.6 um
+    core height  = (1.25 A_cells + A_macros) / 0.53 / core width
+    die height   = core height + 2 x 347.76
 
 The IO offset (140 um) holds the bond pads and the seal ring, and the corner
 cell and the pads are 180 um long. The south edge holds 36 pads of 80 um,
 and a 1 um filler separates each of the three pairs of supply pads that
-would otherwise abut. The core ring takes 40 um between the pads and the
-core. The core width is rounded down to the 0.48 um site grid, the core
-height up to whole 3.78 um rows, and the core offset of 360 um up to the row
-grid (362.88 um). A_cells is the cell area of the synthesized netlist with
-its scan flops, less the buffers that ABC leaves and the floorplan removes.
-The factor 1.18 allows for the growth from the clock tree and repair.
-A_macros is the area of the macros (section 11).
+would otherwise abut. The core ring takes 27 um between the pads and the
+core: two rings of 8 um, 4 um apart and 2 um from the core, and 5 um of
+clearance to the pads. The core width is rounded down to the 0.48 um site
+grid, the core height up to whole 3.78 um rows, and the core offset of
+347 um up to the row grid (347.76 um). A_cells is the cell area of the
+synthesized netlist with its scan flops, less the buffers that ABC leaves
+and the floorplan removes. A_macros is the area of the macros
+(section 11).
 
-The floorplan script printed the figures below for the netlist of run r03
-(D = 12, after the RTL timing fixes). The die is not frozen yet.
+The factor 1.25 is the growth from the clock tree, repair and timing ECO
+measured on the release 1.1 database of run r21. With the 18% first
+planned and a 40 um ring space, that database reached 54.78%. The die
+area was frozen at 7,518,000 um2 at RTL freeze, so the core height is
+held to the rows that fit in that outline, which at this growth ends
+7.6 um short of 53%.
 
-.. list-table:: Floorplan of run r03
+The floorplan script printed the figures below for the netlist of run r22.
+
+.. list-table:: Floorplan of run r22
    :header-rows: 1
 
    * - Quantity
      - Value
    * - A_cells
-     - 971,646 um2
-   * - 1.18 A_cells
-     - 1,146,542 um2
+     - 993,758 um2
+   * - 1.25 A_cells
+     - 1,242,197 um2
    * - A_macros
      - 919,551 um2
    * - Core
-     - 2802.7 x 1391.0 um (3.90 mm2)
+     - 2828.6 x 1436.4 um (4.06 mm2), held from 1443.96 um by the die area
    * - Die
-     - 3523.0 x 2116.8 um (7.46 mm2)
+     - 3523.0 x 2131.9 um (7.51 mm2)
 
 9.2 Pads
 --------
@@ -1116,7 +1123,7 @@ Metal5 only.
        joined to the Metal4 pins and to TopMetal1
    * - TopMetal1, TopMetal2
      - core grid, 4.0 um VDD and VSS straps at a 75.6 um pitch, and the core
-       ring, 10 um wide and 5 um apart, in the space between pads and core
+       ring, 8 um wide and 4 um apart, in the space between pads and core
 
 ``VDD!`` and ``VDDARRAY!`` of every macro are on ``VDD``. The Metal1 rails
 join the TopMetal1 straps through via stacks. The ring is fed from six VDD and six

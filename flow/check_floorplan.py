@@ -296,7 +296,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
-    parser.add_argument("--growth", type=float, default=1.18,
+    parser.add_argument("--growth", type=float, default=1.25,
                         help="cell area growth still to come from the tree and repair")
     parser.add_argument("--legal", action="store_true",
                         help="the database is legalized: no cell may enter a keep-out")

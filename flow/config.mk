@@ -80,6 +80,7 @@ export DIE_AREA_LIMIT     = 7518000
 export DONT_BUFFER_PORTS  = 1
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/floorplan_checks.tcl

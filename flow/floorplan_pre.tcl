@@ -8,15 +8,16 @@
 #   die width   = 2 (io offset + corner) + south pads + supply pad fillers
 #               = 2 (140 + 180) + 36 x 80 + 3 x 1                = 3523 um
 #   core width  = die width - 2 (io offset + pad length + ring space)
-#               = 3523 - 2 (140 + 180 + 40)                      = 2803 um
+#               = 3523 - 2 (140 + 180 + 27)                      = 2828 um
 #   cell area   = (synthesized cells with scan flops - synthesis buffers)
 #                 x (1 + tree and repair growth)
 #   core height = (cell area + macro area) / utilization / core width
 #
-# Tree and repair growth is taken as 18%, the middle of the 15 to 20%
-# seen on this kit, so the final placed database lands on the target.
-# The outline was fixed at RTL freeze at a die area of at most
-# DIE_AREA_LIMIT, so the core never grows past the rows that fit in it.
+# Tree, repair and ECO growth is taken as 25%, as measured on the
+# release 1.1 database (r21). The outline was fixed at RTL freeze at a
+# die area of at most DIE_AREA_LIMIT, so the core never grows past the
+# rows that fit in it. The ring space is what the core ring needs, 22 um
+# of ring and 5 um to the pads, so that those rows hold the target.
 
 source [file join [file dirname [info script]] pad_order.tcl]
 
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
 
 set io_offset   [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 set io_length   $::env(IO_LENGTH)
-set ring_space  40.0
+set ring_space  27.0
 set filler_gap  1.0
 
 set south_length 0.0
@@ -98,7 +99,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   set cell_area [expr {$cell_area - $buffer_area}]
 }
 
-set growth      1.18
+set growth      1.25
 set final_cells [expr {$cell_area * $growth}]
 set core_area   [expr {($final_cells + $macro_area) / $::env(TARGET_UTILIZATION)}]
 set core_height [expr {ceil($core_area / $core_width / $row_unit) * $row_unit}]

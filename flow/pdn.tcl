@@ -29,12 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# The ring sits in the 40 um between the pads and the core and takes the
-# six VDD and six VSS pads directly.
+# The ring sits in the 27 um between the pads and the core, 5 um clear of
+# the pads, and takes the six VDD and six VSS pads directly.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {5.0 5.0} \
+  -widths {8.0 8.0} -spacings {4.0 4.0} -core_offsets {2.0 2.0} \
   -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins \
