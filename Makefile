@@ -114,11 +114,16 @@ $(FLOW_RESULTS)/6_final.gds:
 # repair round should mend (eco_analyse.tcl). The round itself
 # (eco_timing.tcl) runs in func at the slow corner: delay on hold paths,
 # buffers on long wires and at clock pins, setup and hold repair. Then one
-# detailed route of every signal net (eco_route.tcl), the flow's final
-# report and GDS, seal ring and fill. A round of capture-mode hold repair
-# cleared the res_ready hold misses but put 214 results record registers
-# over setup in func, which that session cannot see, so it is not run.
+# detailed route of every signal net (eco_route.tcl). A second round of
+# the same scripts starts from that route's own extraction, because the
+# full route moves wires that the first round judged on the old ones
+# (r21: a statistics path at +0.06 ns before the route and -0.256 ns
+# after). Its route gives the flow's final report and GDS, seal ring and
+# fill. A round of capture-mode hold repair cleared the res_ready hold
+# misses but put 214 results record registers over setup in func, which
+# that session cannot see, so it is not run.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
+ECO_ROUND_2 = $(ECO_RESULTS)/round_2
 ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
 # Capture-mode hold on SCE needs 1.23 ns at the slow corner and 0.68 ns
 # at the fast one, and shift-mode hold from res_ready 0.76 and 0.35 ns
@@ -126,45 +131,81 @@ ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
 # every corner (r17).
 ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-ECO_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_WORK=$(ECO_RESULTS) \
-              ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+ECO_FLOW    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
-ECO_ANALYSIS      = $(foreach run,$(ECO_ANALYSIS_RUNS),$(ECO_RESULTS)/analysis_$(run).txt)
 # Clock pin slew is held to 150 ps at the typical corner
 ECO_CLOCK_SLEW    = 0.14
+ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
+              ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 \
+              ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
+              ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25
 
 eco: $(ECO_GDS)
 
+# Round 1 on the flow's database, round 2 on round 1's route
 $(ECO_RESULTS)/nominal.spef: $(FINAL_GDS) flow/eco_session.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_session.tcl RUN_LOG_NAME_STEM=eco_0_extract \
-	  ECO_MODE=func ECO_CORNER=typ ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb
+	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_session.tcl \
+	  RUN_LOG_NAME_STEM=eco_0_extract ECO_MODE=func ECO_CORNER=typ ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb
+
+$(ECO_ROUND_2)/nominal.spef: $(ECO_RESULTS)/eco_2_route.odb flow/eco_session.tcl
+	mkdir -p $(ECO_ROUND_2)
+	rm -f $@
+	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_session.tcl \
+	  RUN_LOG_NAME_STEM=eco_3_extract ECO_MODE=func ECO_CORNER=typ ECO_INPUT_DB=$<
 
 $(ECO_RESULTS)/analysis_%.txt: $(ECO_RESULTS)/nominal.spef flow/eco_analyse.tcl
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_0_$* \
+	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_0_$* \
 	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 \
+	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
 
-$(ECO_RESULTS)/eco_1_func.odb: $(ECO_ANALYSIS) flow/eco_timing.tcl flow/eco_session.tcl
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
-	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" \
+$(ECO_ROUND_2)/analysis_%.txt: $(ECO_ROUND_2)/nominal.spef flow/eco_analyse.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_3_$* \
+	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 \
+	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT=$@
+
+# The six timing sessions of a round run side by side
+ECO_ANALYSIS_1 = $(foreach run,$(ECO_ANALYSIS_RUNS),$(ECO_RESULTS)/analysis_$(run).txt)
+ECO_ANALYSIS_2 = $(foreach run,$(ECO_ANALYSIS_RUNS),$(ECO_ROUND_2)/analysis_$(run).txt)
+
+$(ECO_RESULTS)/analysis.done: $(ECO_RESULTS)/nominal.spef flow/eco_analyse.tcl
+	$(MAKE) --no-print-directory -j $(words $(ECO_ANALYSIS_RUNS)) $(ECO_ANALYSIS_1)
+	touch $@
+
+$(ECO_ROUND_2)/analysis.done: $(ECO_ROUND_2)/nominal.spef flow/eco_analyse.tcl
+	$(MAKE) --no-print-directory -j $(words $(ECO_ANALYSIS_RUNS)) $(ECO_ANALYSIS_2)
+	touch $@
+
+# The delay in the scan_en and res_ready trunks goes in once, in round 1
+$(ECO_RESULTS)/eco_1_func.odb: $(ECO_RESULTS)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
+	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" ECO_PREFIX=eco \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
-	  ECO_ANALYSIS="$(ECO_ANALYSIS)" ECO_HOLD_SKIP="scan_en res_ready" \
-	  ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
-	  ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
-	  ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25 \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+$(ECO_ROUND_2)/eco_4_func.odb: $(ECO_ROUND_2)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_4_func \
+	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" ECO_PREFIX=eco2 \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
+	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT_DB=$@
+
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_5_route \
 	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(FLOW_RESULTS)/scan_chains.csv $(ECO_RESULTS)/scan_chains.csv
 
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb &: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_MAKE) do-6_report do-gds
+	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) do-6_report do-gds
 
 $(ECO_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_finish.py
 	mkdir -p $(dir $@)

@@ -6,7 +6,8 @@
 # leaves global routing guides for the nets that it changed. The flow's
 # own repair sees global routing estimates, which read the lane record
 # paths about 2 ns better than extraction does.
-set steps $::env(ECO_STEPS)
+set steps  $::env(ECO_STEPS)
+set prefix $::env(ECO_PREFIX)
 
 source [file join [file dirname [info script]] eco_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -387,8 +388,8 @@ dict for {name choice} $hold_plan {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set masters [lindex $hold_options [expr {$choice * 4}]]
   lassign [pin_location [get_pins $name]] x y
-  insert_chain $block [$iterm getNet] [list $iterm] $masters eco_hold_$index $x $y
-  puts $plan [list hold eco_hold_$index $name $masters]
+  insert_chain $block [$iterm getNet] [list $iterm] $masters ${prefix}_hold_$index $x $y
+  puts $plan [list hold ${prefix}_hold_$index $name $masters]
   incr index
 }
 
@@ -401,8 +402,8 @@ dict for {name loads} $drive_plan {
     sta::sta_to_db_pin [get_pins $load]
   }]
   lassign [pin_location [get_pins $name]] x y
-  insert_chain $block [$driver getNet] $iterms $::env(ECO_DRIVE_CELL) eco_drive_$index $x $y
-  puts $plan [list drive eco_drive_$index $name $loads]
+  insert_chain $block [$driver getNet] $iterms $::env(ECO_DRIVE_CELL) ${prefix}_drive_$index $x $y
+  puts $plan [list drive ${prefix}_drive_$index $name $loads]
   incr index
 }
 
@@ -417,8 +418,8 @@ foreach name $output_plan {
     }
   }
   lassign [pin_location [get_pins $name]] x y
-  insert_chain $block $net $iterms $::env(ECO_MACRO_OUTPUT_CELL) eco_output_$index $x $y
-  puts $plan [list output eco_output_$index $name]
+  insert_chain $block $net $iterms $::env(ECO_MACRO_OUTPUT_CELL) ${prefix}_output_$index $x $y
+  puts $plan [list output ${prefix}_output_$index $name]
   incr index
 }
 
@@ -431,8 +432,8 @@ set index 0
 foreach name $clock_plan {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   lassign [pin_location [get_pins $name]] x y
-  insert_chain $block [$iterm getNet] [list $iterm] $::env(ECO_CLOCK_CELL) eco_clock_$index $x $y
-  puts $plan [list clock eco_clock_$index $name]
+  insert_chain $block [$iterm getNet] [list $iterm] $::env(ECO_CLOCK_CELL) ${prefix}_clock_$index $x $y
+  puts $plan [list clock ${prefix}_clock_$index $name]
   incr index
 }
 

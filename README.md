@@ -137,7 +137,7 @@ their bad inputs.
 | `make cts` | clock tree (`flow/cts_post.tcl`) and hold repair one corner and one mode at a time |
 | `make final` | global and detailed routing, antenna repair, fill cells and the flow's GDS |
 | `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/base/doorway_pa.gds` |
-| `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then one repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
+| `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then a repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`); a second round of the same scripts on that route's own extraction and its route, into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
 | `make views` | the hand-off views of the database of record in `build/views/` (section below) |
 | `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF, an undefined cell and a timing model without the results port's arcs |
 | `make loop-report` | slack of the one-cycle macro loops at the slow corner, enables and addresses included, on the database of record and the views' SPEF |
