@@ -83,16 +83,19 @@ this level.
 
 ### Open
 
-Three items miss and are listed in `signoff/pending` after the run; the
-release commit 42f2203 listed only the top-layer row, so its list was
-untrue for r21, and no second release run was made:
+The table above is release 1.1's first release run, r21 at 42f2203. The
+floorplan (db6071c) and the second ECO round (ac705b5) followed from it.
+Their trial build r22 left two items in `signoff/pending`, each on one
+endpoint after the second round's route:
 
-* setup at three statistics registers, -0.256 ns after the ECO's route
-  (the ECO's estimate before routing was +0.06 ns);
-* hold at one scan hop in `g_bank[4]`, -0.003 ns at the fast corner;
-* utilization 54.78%, because the die is held to the frozen outline
-  while the cells grew 25% through tree and repair against the 18%
-  planned.
+* setup in func and bist at the slow corner, -0.066 ns, a labeler path
+  whose last two gates are size 1 on long wires;
+* hold in every mode at the fast corner, -0.011 ns, one projection to
+  `g_bank[0]` lane path.
+
+Utilization on r22's ECO database is 53.12% (own check), the `clk`
+register skew 0.809 ns, and the one-cycle macro loops meet at sign-off
+with 0.124 ns (`g_bank[3]`) or more, which is less margin than r21 gave.
 
 Sign-off's top-layer item counts port pins with the nets, as its
 documentation states, and at this level the 45 signal ports are the bond
