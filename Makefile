@@ -133,12 +133,15 @@ ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3
 ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 ECO_FLOW    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
-# Clock pin slew is held to 150 ps at the typical corner
+# Clock pin slew is held to 150 ps at the typical corner. A buffer at a
+# clock pin delays that register's capture clock by up to 0.25 ns, so hold
+# is analysed to 0.35 ns.
 ECO_CLOCK_SLEW    = 0.14
 ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
               ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 \
               ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
-              ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25
+              ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25 \
+              ECO_CLOCK_HOLD=0.25
 
 eco: $(ECO_GDS)
 
@@ -158,13 +161,13 @@ $(ECO_ROUND_2)/nominal.spef: $(ECO_RESULTS)/eco_2_route.odb flow/eco_session.tcl
 $(ECO_RESULTS)/analysis_%.txt: $(ECO_RESULTS)/nominal.spef flow/eco_analyse.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_0_$* \
 	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.35 \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@
 
 $(ECO_ROUND_2)/analysis_%.txt: $(ECO_ROUND_2)/nominal.spef flow/eco_analyse.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_analyse.tcl RUN_LOG_NAME_STEM=eco_3_$* \
 	  ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.2 \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW) ECO_ANALYSIS_MARGIN=0.35 \
 	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT=$@
 
 # The six timing sessions of a round run side by side

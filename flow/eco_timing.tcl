@@ -100,6 +100,23 @@ set hold_options {
   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} 1.566 0.558 2.412
 }
 
+# Clock slew at register and macro clock pins: a buffer at the pin. The
+# buffer delays the capture clock of that register or macro, so the hold
+# need of its data pins grows by ECO_CLOCK_HOLD. In r22 a buffer placed in
+# the last round after its hold analysis cost a data pin 0.19 ns of hold
+# at the fast corner.
+set clock_plan {}
+foreach entry $analysis {
+  if {[lindex $entry 0] eq "clock_slew" && [lindex $entry 3] ni $clock_plan} {
+    lappend clock_plan [lindex $entry 3]
+  }
+}
+
+set late_clock [dict create]
+foreach name $clock_plan {
+  dict set late_clock [string range $name 0 [string last / $name]-1] 1
+}
+
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_slack [dict create]
 set hold_need  [dict create]
@@ -117,6 +134,9 @@ foreach entry $analysis {
     continue
   }
   set endpoint [lindex $pins 0]
+  if {[dict exists $late_clock [string range $endpoint 0 [string last / $endpoint]-1]]} {
+    set slack [expr {$slack - $::env(ECO_CLOCK_HOLD)}]
+  }
   foreach pin $pins {
     if {![dict exists $hold_slack $pin] || [dict get $hold_slack $pin] > $slack} {
       dict set hold_slack $pin $slack
@@ -335,14 +355,6 @@ foreach net [get_nets *] {
     continue
   }
   dict set size_plan [get_full_name $cell] $::env(ECO_BUFFER_CELL)
-}
-
-# Clock slew at register and macro clock pins: a buffer at the pin
-set clock_plan {}
-foreach entry $analysis {
-  if {[lindex $entry 0] eq "clock_slew" && [lindex $entry 3] ni $clock_plan} {
-    lappend clock_plan [lindex $entry 3]
-  }
 }
 
 puts "eco_timing: [dict size $hold_plan] hold pins, [dict size $drive_plan] long wires,\
