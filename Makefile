@@ -118,8 +118,11 @@ $(FLOW_RESULTS)/6_final.gds:
 # the same scripts starts from that route's own extraction, because the
 # full route moves wires that the first round judged on the old ones
 # (r21: a statistics path at +0.06 ns before the route and -0.256 ns
-# after). Its route gives the flow's final report and GDS, seal ring and
-# fill. A round of capture-mode hold repair cleared the res_ready hold
+# after). It repairs to 0.3 ns of setup and 0.1 ns of hold, and its route
+# takes only the nets that it changed, so every other path keeps the
+# wires that it was judged on; with a full route instead, one path moved
+# by 0.146 ns (r22). That route gives the flow's final report and GDS,
+# seal ring and fill. A round of capture-mode hold repair cleared the res_ready hold
 # misses but put 214 results record registers over setup in func, which
 # that session cannot see, so it is not run.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
@@ -131,7 +134,7 @@ ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
 # every corner (r17).
 ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-ECO_FLOW    = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+ECO_FLOW    = $(FLOW_MAKE) FLOW_VARIANT=eco
 ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
 # Clock pin slew is held to 150 ps at the typical corner. A buffer at a
 # clock pin delays that register's capture clock by up to 0.25 ns, so hold
@@ -186,6 +189,7 @@ $(ECO_ROUND_2)/analysis.done: $(ECO_ROUND_2)/nominal.spef flow/eco_analyse.tcl
 $(ECO_RESULTS)/eco_1_func.odb: $(ECO_RESULTS)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_1_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" ECO_PREFIX=eco \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
 	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
@@ -193,6 +197,7 @@ $(ECO_RESULTS)/eco_1_func.odb: $(ECO_RESULTS)/analysis.done flow/eco_timing.tcl 
 $(ECO_ROUND_2)/eco_4_func.odb: $(ECO_ROUND_2)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_4_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" ECO_PREFIX=eco2 \
+	  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 \
 	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
 	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT_DB=$@
 
@@ -202,7 +207,7 @@ $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_5_route \
-	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
+	  ECO_ROUTE_NETS=$(ECO_ROUND_2)/eco_nets.txt ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(FLOW_RESULTS)/scan_chains.csv $(ECO_RESULTS)/scan_chains.csv

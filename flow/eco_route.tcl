@@ -2,23 +2,44 @@
 # eco_route.tcl : detailed routing after a timing repair round
 # ==========================================================================
 
-# Every signal wire is routed again from the guides. Reading back the
-# first routing failed on the router's own off-track access to macro and
-# pad pins (DRT-1010), and keeping unchanged wires beside rerouted ones
-# gave about 460,000 violations in the first iteration.
+# On the flow's database every signal wire is routed again from the
+# guides. Reading back that routing failed on the router's own off-track
+# access to macro and pad pins (DRT-1010), and keeping unchanged wires
+# beside rerouted ones gave about 460,000 violations in the first
+# iteration. On a database that this script routed, ECO_ROUTE_NETS names
+# the nets that the round changed, and only those are routed again: a
+# full route moved a path by 0.146 ns after its round (r22).
 read_db $::env(ECO_INPUT_DB)
 
 set block [ord::get_db_block]
+set only {}
+if {[info exists ::env(ECO_ROUTE_NETS)] && $::env(ECO_ROUTE_NETS) ne ""} {
+  set input [open $::env(ECO_ROUTE_NETS) r]
+  set only [dict create]
+  foreach name [split [read $input] \n] {
+    if {$name ne ""} {
+      dict set only $name 1
+    }
+  }
+  close $input
+  if {[dict size $only] == 0} {
+    error "eco_route: $::env(ECO_ROUTE_NETS) names no net"
+  }
+}
+
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
+  if {$only ne "" && ![dict exists $only [$net getName]]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr routed
   }
+  incr routed
 }
 puts "eco_route: $routed nets routed again"
 

@@ -29,6 +29,24 @@ foreach inst [$block getInsts] {
   dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Pins of every signal net, so that the route can take only the nets
+# that the round changes
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName / }]
+}
+
+proc signal_nets {block} {
+  lmap net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set net
+  }
+}
+
+set pins_before [dict create]
+foreach net [signal_nets $block] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # --------------------------------------------------------------------------
 # Plans on the unchanged database
 # --------------------------------------------------------------------------
@@ -521,6 +539,35 @@ foreach inst $locked {
 
 global_route -end_incremental
 source [file join [file dirname [info script]] supply_connect.tcl]
+
+# Nets with a new, resized or moved cell, or with pins added, removed or
+# swapped. Unchanged cells were locked above, so they kept their places.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $master_before $name] || [dict get $master_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+
+set touched {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {$changed} { break }
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    lappend touched $name
+  }
+}
+
+set output [open $::env(ECO_WORK)/eco_nets.txt w]
+puts $output [join [lsort $touched] \n]
+close $output
+puts "eco_timing: [dict size $changed_cells] cells new or resized, [llength $touched] nets changed"
 
 puts "eco_timing: $mode at $corner, after on estimated parasitics for changed nets"
 report_worst_slack -max
