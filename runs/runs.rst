@@ -245,3 +245,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.24
      - r21_release_1_1.rst
+   * - r22 release trial
+     - ac705b5 (build inputs of 2175e56), empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.066 (1 endpoint)
+     - -0.07
+     - -0.011 fast (1 endpoint)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.24
+     - r22_release_trial.rst
+   * - r23 release 1.1
+     - 2175e56, empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.066 (1 endpoint)
+     - -0.07
+     - -0.011 fast (1 endpoint)
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.24
+     - r23_release_1_1.rst

@@ -14,59 +14,61 @@ chip is one flat level, `doorway_pa`, with its pad ring, built at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.1 (run r21, after the
+The picture is the database of record of release 1.1 (run r23, after the
 timing ECO): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
 unit, inside the pad ring.
 
 ## Release 1.1
 
-Release 1.1 is commit 42f2203. **The design is not signed off.** Its
-release run r21 (`runs/r21_release_1_1.rst`) built the chip with
-`make signoff NUM_CORES=10` in one uninterrupted run from a clean
-checkout of 42f2203 and an empty build folder, and gave SIGNOFF FAIL:
-the slack group failed on three setup endpoints in the statistics unit
-(-0.256 ns) and one scan hop's hold at the fast corner (-0.003 ns), which
-the release commit's open-item list did not name. The top-layer item
-stood under its row. Every other sign-off group passed, and every own
-check but utilization (54.78%). The one-cycle macro loops, which held
-release 1.0 open, now meet setup with 0.42 ns or more at sign-off and
-0.32 ns or more on the flow's database before the ECO. The extra rules of
-the kit's DRC deck are left out of the release run, as a sign-off release
-of over 10,000 cells does; they last ran in r10 and found no marker.
+Release 1.1 is commit 2175e56. **The design is not signed off.** Its
+release run r23 (`runs/r23_release_1_1.rst`) built the chip with
+`make signoff NUM_CORES=12` in one uninterrupted run from a clean
+checkout of 2175e56 and an empty build folder, and gave SIGNOFF OPEN:
+one setup endpoint in func and bist at the slow corner (-0.066 ns) and
+one hold endpoint in every mode at the fast corner (-0.011 ns), both
+named in the release commit's open-item list, which was written from the
+trial r22 (`runs/r22_release_trial.rst`) of the same build inputs, and
+the top-layer item under its 'tool:' row. Every other sign-off group and
+every own check passed, utilization among them at 53.12%. The first
+release run of 1.1, r21 at 42f2203, had failed on misses its list did
+not name; the floorplan and the ECO's second round followed from it. The
+extra rules of the kit's DRC deck are left out of the release run, as a
+sign-off release of over 10,000 cells does; they last ran in r10 and
+found no marker.
 
-Every figure below is from r21 at 42f2203 unless the row names another
+Every figure below is from r23 at 2175e56 unless the row names another
 run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.256 ns, 3 endpoints, TNS -0.34 ns: statistics `capture_projection[272]` to `extent[143]`, whose last gate (nor2_1) drives 135 fF after the ECO's route; met at typical (2.93 ns) and fast (3.67 ns) | r21, 42f2203, sign-off | open |
-| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | sign-off: area bank 0.861 ns, `g_bank[0..5]` 1.336, 1.338, 1.444, 0.535, 0.453, 0.419 ns, `eq_table` 1.600 ns; flow database before the ECO: 0.802, 1.235, 1.236, 1.308, 0.383, 0.353, 0.316, 1.733 ns (the area lane's register side 0.230 ns) | r21, 42f2203, path reports | met |
-| Setup, shift and capture | 20 MHz test clock | 4.42 ns at slow | r21, 42f2203, sign-off | met |
-| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.203 ns slow, 0.116 ns typical, -0.003 ns fast (one scan hop, `g_bank[4]` `record[21]` to `operand[20]`/SCD) | r21, 42f2203, sign-off | open |
-| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.181 ns slow, 0.109 ns typical, -0.003 ns fast (the same hop) | r21, 42f2203, sign-off | open |
-| Reset recovery and removal | closed | recovery 0.672 ns, removal 0.145 ns at worst | r21, 42f2203, sign-off | met |
-| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.23 ns at slow) | r21, 42f2203, sign-off | met |
-| Clock slew | 150 ps | 144.0 ps | r21, 42f2203, sign-off | met |
-| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner (the ECO buffered one macro output) | r21, 42f2203, sign-off | met |
-| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r21, 42f2203, sign-off | met |
-| Signal layers | Metal1 to Metal5 | 64,082 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r21, 42f2203, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
-| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r21, 42f2203, bench | met |
-| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r21, 42f2203, bench | met |
-| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r21, 42f2203, bench and own check | met |
-| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL; gatesim 24 of 24; lane testbench 53,469 checks (`make lane-bench`, CI of 42f2203) | r21, 42f2203, sign-off | met |
-| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r21, 42f2203, sign-off | met |
-| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the survivors are in `doc/verification.rst`, and `saturating_adder.sv:40` is killed by the lane testbench | r21, 42f2203, sign-off | met |
-| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r21, 42f2203, sign-off | met |
-| Cells | about 31,000 (DIRECTIONS 12 to 18) | 47,682 cells at DIRECTIONS 12, buffers and ties aside | r21, 42f2203, sign-off | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 54.78%: 1,239,409 um2 of cells and 919,551 um2 of macros over 3,941,073 um2 of core | r21, 42f2203, own check | open (outside 53% +/- 1 point) |
-| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2131.92 um, 7,510,822 um2, the core held to the rows that fit the outline; at exactly 53% the final cells would need 3523.00 x 2179.17 um | r21, 42f2203, sign-off | met |
-| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes | r21, 42f2203, own checks | met |
-| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.58%, VSS 0.50% at 101.0 mW (dense-scene frame, typical corner) | r21, 42f2203, sign-off | met |
-| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 1.22%, VSS 1.16% at 144.0 mW (1.25 times the BIST run's 115.2 mW) | r21, 42f2203, own check | met |
-| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.840 ns slow, 0.516 ns fast; SRAMs ahead of the `clk` register mean by 1.39 to 1.45 ns slow and 0.63 ns fast; every leaf within 8 sinks | r21, 42f2203, own check | met |
-| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 0 opens, 0 shorts; antennas pass | r21, 42f2203, sign-off | met, extra rules not run |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 of 13 read back; each Liberty view has arcs from `clk` to `res_clk`, `res_valid`, `res_data[15:0]` and the checks of `res_ready` | r21, 42f2203, own check | met |
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.066 ns, one endpoint: labeler `state_q[0]` to `u_pool.candidate_label[3]`, whose last two gates (o21ai_1, a22oi_1) drive 49 and 74 fF after the ECO's second route; met at typical (3.06 ns) and fast (3.77 ns) | r23, 2175e56, sign-off | open |
+| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: area bank 0.974 ns, `g_bank[0..5]` 1.417, 1.261, 1.299, 0.124, 0.386, 0.285 ns, `eq_table` 1.428 ns; flow database before the ECO: 0.986, 1.382, 1.270, 1.318, 0.072, 0.295, 0.235, 1.273 ns | r23, 2175e56 (database of record); r22, same inputs (flow database); path reports | met; `g_bank[3]`, `[4]` and `[5]` below 0.3 ns before the ECO |
+| Setup, shift and capture | 20 MHz test clock | 4.38 ns at slow | r23, 2175e56, sign-off | met |
+| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.169 ns slow, 0.051 ns typical, -0.011 ns fast (one endpoint, `u_projection.left_end[7]` to `g_bank[0]` `operand[7]`, behind an ECO clock-pin buffer) | r23, 2175e56, sign-off | open |
+| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.169 ns slow, 0.051 ns typical, -0.011 ns fast (the same endpoint) | r23, 2175e56, sign-off | open |
+| Reset recovery and removal | closed | recovery 0.580 ns, removal 0.232 ns at worst | r23, 2175e56, sign-off | met |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.28 ns at slow) | r23, 2175e56, sign-off | met |
+| Clock slew | 150 ps | 128.5 ps | r23, 2175e56, sign-off | met |
+| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r23, 2175e56, sign-off | met |
+| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r23, 2175e56, sign-off | met |
+| Signal layers | Metal1 to Metal5 | 63,984 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r23, 2175e56, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
+| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r23, 2175e56, bench | met |
+| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r23, 2175e56, bench | met |
+| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r23, 2175e56, bench and own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL; gatesim 24 of 24; lane testbench 53,469 checks (`make lane-bench`, in CI) | r23, 2175e56, sign-off | met |
+| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r23, 2175e56, sign-off | met |
+| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the survivors are in `doc/verification.rst`, and `saturating_adder.sv:40` is killed by the lane testbench | r23, 2175e56, sign-off | met |
+| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r23, 2175e56, sign-off | met |
+| Cells | about 31,000 (DIRECTIONS 12 to 18) | 47,682 cells at DIRECTIONS 12, buffers and ties aside | r23, 2175e56, sign-off | over the plan at every accepted DIRECTIONS |
+| Utilization | 53% | 53.12%: 1,238,787 um2 of cells and 919,551 um2 of macros over 4,063,058 um2 of core | r23, 2175e56, own check | met |
+| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2131.92 um, 7,510,754 um2; the core of 2828.64 x 1436.40 um is held to the rows that fit the outline | r23, 2175e56, sign-off | met |
+| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes | r23, 2175e56, own checks | met |
+| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.60%, VSS 0.53% at 100.8 mW (dense-scene frame, typical corner) | r23, 2175e56, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 0.86%, VSS 1.16% at 144.2 mW (1.25 times the BIST run's 115.4 mW) | r23, 2175e56, own check | met |
+| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.809 ns slow, 0.508 ns fast; SRAMs ahead of the `clk` register mean by 1.09 to 1.29 ns slow; every leaf within 8 sinks | r23, 2175e56, own check | met |
+| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 0 opens, 0 shorts; antennas pass | r23, 2175e56, sign-off | met, extra rules not run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 of 13 read back; each Liberty view has arcs from `clk` to `res_clk`, `res_valid`, `res_data[15:0]` and the checks of `res_ready` | r23, 2175e56, own check | met |
 
 ### Closed in this release
 
@@ -76,32 +78,41 @@ during the read access, so the write cycle holds a two-operand sum, and
 both lanes' loop trees are kit cells that keep their depth through
 synthesis, with the scan bypass select folded into the read data's first
 cell (stage table and trial in `runs/r20_lane_trial.rst`). Against r19,
-the area bank's loop went from -0.149 ns to 0.861 ns at sign-off and
-`g_bank[4]`'s from -0.054 ns to 0.453 ns. The Liberty views now carry the
-results bus, and the top-layer row states why the check cannot judge
+the area bank's loop went from -0.149 ns to 0.974 ns and `g_bank[4]`'s
+from -0.054 ns to 0.386 ns. Utilization is back on target: the core ring
+is narrower and the core fills the frozen outline (r22). The ECO repairs
+a second time on the extraction of its own route. The Liberty views carry
+the results bus, and the top-layer row states why the check cannot judge
 this level.
 
 ### Open
 
-The table above is release 1.1's first release run, r21 at 42f2203. The
-floorplan (db6071c) and the second ECO round (ac705b5) followed from it.
-Their trial build r22 left two items in `signoff/pending`, each on one
-endpoint after the second round's route:
+Two timing items miss, each on one endpoint, and stand in
+`signoff/pending`:
 
-* setup in func and bist at the slow corner, -0.066 ns, a labeler path
-  whose last two gates are size 1 on long wires;
-* hold in every mode at the fast corner, -0.011 ns, one projection to
-  `g_bank[0]` lane path.
+* setup in func and bist at the slow corner, -0.066 ns: round 2 of the
+  ECO left every path at +0.08 ns or more, and its full route moved this
+  one by 0.146 ns or more;
+* hold in every mode at the fast corner, -0.011 ns: round 2 put a
+  buffer at the register's clock pin, for the clock slew at typical,
+  after its hold analysis.
 
-Utilization on r22's ECO database is 53.12% (own check), the `clk`
-register skew 0.809 ns, and the one-cycle macro loops meet at sign-off
-with 0.124 ns (`g_bank[3]`) or more, which is less margin than r21 gave.
+Two ECO changes on main after the release address both: ef643bd gives
+the data pins of a register that gets a clock-pin buffer the buffer's
+delay as extra hold need, and 493b86a has round 2 repair to 0.3 ns of
+setup and 0.1 ns of hold and route only the nets that it changed. Run on
+r22's database, that round passed every item of sign-off's slack group
+(setup +0.237 ns, hold +0.063 ns; `runs/r22_release_trial.rst`, section
+6). No full build of them has run yet.
 
-Sign-off's top-layer item counts port pins with the nets, as its
-documentation states, and at this level the 45 signal ports are the bond
-pads on TopMetal2, so it cannot judge the signal layers; `make
-wire-layers` stands in. The cell count stays above the planned 31,000 at
-every accepted `DIRECTIONS`, and is neither padded nor cut.
+`g_bank[3]`, `[4]` and `[5]` have less than the 0.3 ns asked of the loops
+on the flow's database before the ECO (0.072, 0.295 and 0.235 ns), and
+`g_bank[3]` has 0.124 ns on the database of record. Sign-off's top-layer
+item counts port pins with the nets, as its documentation states, and at
+this level the 45 signal ports are the bond pads on TopMetal2, so it
+cannot judge the signal layers; `make wire-layers` stands in. The cell
+count stays above the planned 31,000 at every accepted `DIRECTIONS`, and
+is neither padded nor cut.
 
 ## Layout of the repository
 
