@@ -87,27 +87,19 @@ this level.
 
 ### Open
 
-Two timing items miss, each on one endpoint, and stand in
-`signoff/pending`:
-
-* setup in func and bist at the slow corner, -0.066 ns: round 2 of the
-  ECO left every path at +0.08 ns or more, and its full route moved this
-  one by 0.146 ns or more;
-* hold in every mode at the fast corner, -0.011 ns: round 2 put a
-  buffer at the register's clock pin, for the clock slew at typical,
-  after its hold analysis.
-
-Two ECO changes on main after the release address both: ef643bd gives
-the data pins of a register that gets a clock-pin buffer the buffer's
-delay as extra hold need, and 493b86a has round 2 repair to 0.3 ns of
-setup and 0.1 ns of hold and route only the nets that it changed. Run on
-r22's database, that round passed every item of sign-off's slack group
-(setup +0.237 ns, hold +0.063 ns; `runs/r22_release_trial.rst`, section
-6). No full build of them has run yet.
+The table above is release 1.1's run r23 at 2175e56. Two ECO changes
+followed from it: ef643bd gives the data pins of a register that gets a
+clock-pin buffer the buffer's delay as extra hold need, and 493b86a has
+the second round repair to 0.3 ns of setup and 0.1 ns of hold and route
+only the nets that it changed. Their trial build r24 (`make signoff
+NUM_CORES=12` on these build inputs, the flow's stages before the ECO
+taken over from r23, whose inputs they share) passed every item of
+sign-off's slack group, and `signoff/pending` holds only the top-layer
+row.
 
 `g_bank[3]`, `[4]` and `[5]` have less than the 0.3 ns asked of the loops
 on the flow's database before the ECO (0.072, 0.295 and 0.235 ns), and
-`g_bank[3]` has 0.124 ns on the database of record. Sign-off's top-layer
+`g_bank[3]` has 0.124 ns on r23's database of record. Sign-off's top-layer
 item counts port pins with the nets, as its documentation states, and at
 this level the 45 signal ports are the bond pads on TopMetal2, so it
 cannot judge the signal layers; `make wire-layers` stands in. The cell
