@@ -265,3 +265,13 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.24
      - r23_release_1_1.rst
+   * - r24 ECO trial
+     - 6d67ad6 (build inputs of 1b69811); r23's flow stages, ECO onwards run again
+     - ECO GDS, whole sign-off, own checks
+     - 0.249
+     - 0
+     - 0.093 fast
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.24
+     - r24_eco_trial.rst
