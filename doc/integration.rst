@@ -12,8 +12,8 @@ with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
 interrupt, the test pins and the core supplies take the other edges. The
 pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
 the test specification (``doc/test.rst``) the production test. Figures
-marked r23 come from the release run of the database of record
-(``runs/r23_release_1_1.rst``).
+marked r25 come from the release run of the database of record
+(``runs/r25_release_1_1.rst``).
 
 1 Board
 =======
@@ -219,13 +219,13 @@ HIST_CLEAR.
 6 Power
 =======
 
-The power and the static IR drop of the release database (run r23) are
+The power and the static IR drop of the release database (run r25) are
 given below for the dense-scene workload and for the BIST run, in which
 every macro is accessed in every core cycle. Both drops stay under the
 specification's 2% at 1.25 times the power, which is 1.6% at the
 simulated power.
 
-.. list-table:: Power and IR drop, run r23
+.. list-table:: Power and IR drop, run r25
    :header-rows: 1
 
    * - Case
@@ -239,13 +239,13 @@ simulated power.
      - 0.60%
      - 0.53%
      - the simulated power
-     - r23 sign-off
+     - r25 sign-off
    * - BIST run, all 11 macros
-     - 115.37 mW (slow corner)
+     - 115.33 mW (slow corner)
      - 0.86%
-     - 1.16%
+     - 1.14%
      - 1.25 times the power (144.2 mW)
-     - r23, ``make ir-bist``
+     - r25, ``make ir-bist``
 
 The BIST run is the worse case for the supply. A BIST destroys the memory contents,
 so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.

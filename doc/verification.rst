@@ -193,7 +193,7 @@ left out.
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and runs the testbench on each (section 3). At r10, with the
 dense-scene workload of 574a084 (``make mutants``) and in the release runs
-r19, r21 and r23, it caught 26 of 30 and 18 of 20, above its bars of 85% and 70%. Each
+r19, r21, r23 and r25, it caught 26 of 30 and 18 of 20, above its bars of 85% and 70%. Each
 of the six survivors was traced in the RTL. None changes a pin
 in a way that the specification fixes, so none can be caught by a run that
 checks the pins against the specification. They are listed below with the

@@ -275,3 +275,13 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.24
      - r24_eco_trial.rst
+   * - r25 release 1.1
+     - 1b69811, empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - 0.249
+     - 0
+     - 0.093 fast
+     - 0
+     - 0 counted (928 Pad.fR noted); extra rules not run
+     - 1.24
+     - r25_release_1_1.rst

@@ -5,18 +5,18 @@ doorway_pa,bench_merge_run_cycles,2.964
 doorway_pa,bench_run_cycles,2
 doorway_pa,bench_window_end_ns,518053
 doorway_pa,bench_window_start_ns,23132
-doorway_pa,cell_area_um2,1.23879e+06
+doorway_pa,cell_area_um2,1.2419e+06
 doorway_pa,core_area_um2,4.06306e+06
 doorway_pa,die_area_um2,7.51075e+06
 doorway_pa,excepted_endpoints,1060
 doorway_pa,exceptions,38
-doorway_pa,hold_slack_ns,-0.011473
+doorway_pa,hold_slack_ns,0.09314
 doorway_pa,max_delays_ns,8
 doorway_pa,merge_run_rate_mps,38.8018
 doorway_pa,period_ns,8.695
-doorway_pa,power_mw,100.799
+doorway_pa,power_mw,100.793
 doorway_pa,run_rate_mps,57.5043
-doorway_pa,setup_slack_ns,-0.065799
+doorway_pa,setup_slack_ns,0.248809
 doorway_pa,synth_cells,104768
 doorway_pa,timed_endpoints,100835
-doorway_pa,wire_length_um,4.3143e+06
+doorway_pa,wire_length_um,4.3159e+06

@@ -14,61 +14,61 @@ chip is one flat level, `doorway_pa`, with its pad ring, built at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.1 (run r23, after the
+The picture is the database of record of release 1.1 (run r25, after the
 timing ECO): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
 unit, inside the pad ring.
 
 ## Release 1.1
 
-Release 1.1 is commit 2175e56. **The design is not signed off.** Its
-release run r23 (`runs/r23_release_1_1.rst`) built the chip with
-`make signoff NUM_CORES=12` in one uninterrupted run from a clean
-checkout of 2175e56 and an empty build folder, and gave SIGNOFF OPEN:
-one setup endpoint in func and bist at the slow corner (-0.066 ns) and
-one hold endpoint in every mode at the fast corner (-0.011 ns), both
-named in the release commit's open-item list, which was written from the
-trial r22 (`runs/r22_release_trial.rst`) of the same build inputs, and
-the top-layer item under its 'tool:' row. Every other sign-off group and
-every own check passed, utilization among them at 53.12%. The first
-release run of 1.1, r21 at 42f2203, had failed on misses its list did
-not name; the floorplan and the ECO's second round followed from it. The
-extra rules of the kit's DRC deck are left out of the release run, as a
-sign-off release of over 10,000 cells does; they last ran in r10 and
-found no marker.
+Release 1.1 is commit 1b69811. **The design is not signed off**, because
+sign-off's top-layer item cannot judge this level and stays open under
+its 'tool:' row. The release run r25 (`runs/r25_release_1_1.rst`) built
+the chip with `make signoff NUM_CORES=12` in one uninterrupted run from a
+clean checkout of 1b69811 and an empty build folder, and gave SIGNOFF
+OPEN with that row alone, which is the whole of the release commit's
+open-item list, written from the trial r24 (`runs/r24_eco_trial.rst`)
+of the same build inputs. Every other sign-off group passed, slack
+among them (setup 0.249 ns and hold 0.093 ns at worst), and so did every
+own check and both simulations of the final netlist. The release runs
+before it, r21 at 42f2203 and r23 at 2175e56, had missed on one to three
+timing endpoints each; the floorplan and the ECO's two rounds followed
+from them. The extra rules of the kit's DRC deck are left out of the
+release run, as a sign-off release of over 10,000 cells does; they last
+ran in r10 and found no marker.
 
-Every figure below is from r23 at 2175e56 unless the row names another
+Every figure below is from r25 at 1b69811 unless the row names another
 run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS -0.066 ns, one endpoint: labeler `state_q[0]` to `u_pool.candidate_label[3]`, whose last two gates (o21ai_1, a22oi_1) drive 49 and 74 fF after the ECO's second route; met at typical (3.06 ns) and fast (3.77 ns) | r23, 2175e56, sign-off | open |
-| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: area bank 0.974 ns, `g_bank[0..5]` 1.417, 1.261, 1.299, 0.124, 0.386, 0.285 ns, `eq_table` 1.428 ns; flow database before the ECO: 0.986, 1.382, 1.270, 1.318, 0.072, 0.295, 0.235, 1.273 ns | r23, 2175e56 (database of record); r22, same inputs (flow database); path reports | met; `g_bank[3]`, `[4]` and `[5]` below 0.3 ns before the ECO |
-| Setup, shift and capture | 20 MHz test clock | 4.38 ns at slow | r23, 2175e56, sign-off | met |
-| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.169 ns slow, 0.051 ns typical, -0.011 ns fast (one endpoint, `u_projection.left_end[7]` to `g_bank[0]` `operand[7]`, behind an ECO clock-pin buffer) | r23, 2175e56, sign-off | open |
-| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.169 ns slow, 0.051 ns typical, -0.011 ns fast (the same endpoint) | r23, 2175e56, sign-off | open |
-| Reset recovery and removal | closed | recovery 0.580 ns, removal 0.232 ns at worst | r23, 2175e56, sign-off | met |
-| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.28 ns at slow) | r23, 2175e56, sign-off | met |
-| Clock slew | 150 ps | 128.5 ps | r23, 2175e56, sign-off | met |
-| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r23, 2175e56, sign-off | met |
-| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r23, 2175e56, sign-off | met |
-| Signal layers | Metal1 to Metal5 | 63,984 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r23, 2175e56, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
-| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r23, 2175e56, bench | met |
-| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r23, 2175e56, bench | met |
-| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r23, 2175e56, bench and own check | met |
-| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL; gatesim 24 of 24; lane testbench 53,469 checks (`make lane-bench`, in CI) | r23, 2175e56, sign-off | met |
-| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r23, 2175e56, sign-off | met |
-| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the survivors are in `doc/verification.rst`, and `saturating_adder.sv:40` is killed by the lane testbench | r23, 2175e56, sign-off | met |
-| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r23, 2175e56, sign-off | met |
-| Cells | about 31,000 (DIRECTIONS 12 to 18) | 47,682 cells at DIRECTIONS 12, buffers and ties aside | r23, 2175e56, sign-off | over the plan at every accepted DIRECTIONS |
-| Utilization | 53% | 53.12%: 1,238,787 um2 of cells and 919,551 um2 of macros over 4,063,058 um2 of core | r23, 2175e56, own check | met |
-| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2131.92 um, 7,510,754 um2; the core of 2828.64 x 1436.40 um is held to the rows that fit the outline | r23, 2175e56, sign-off | met |
-| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes | r23, 2175e56, own checks | met |
-| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.60%, VSS 0.53% at 100.8 mW (dense-scene frame, typical corner) | r23, 2175e56, sign-off | met |
-| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 0.86%, VSS 1.16% at 144.2 mW (1.25 times the BIST run's 115.4 mW) | r23, 2175e56, own check | met |
-| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.809 ns slow, 0.508 ns fast; SRAMs ahead of the `clk` register mean by 1.09 to 1.29 ns slow; every leaf within 8 sinks | r23, 2175e56, own check | met |
-| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 0 opens, 0 shorts; antennas pass | r23, 2175e56, sign-off | met, extra rules not run |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 of 13 read back; each Liberty view has arcs from `clk` to `res_clk`, `res_valid`, `res_data[15:0]` and the checks of `res_ready` | r23, 2175e56, own check | met |
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS 0.249 ns (labeler `member_label_q[0]` to `u_pool.candidate_label[3]`); 3.07 ns at typical, 3.78 ns at fast | r25, 1b69811, sign-off | met |
+| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: area bank 0.990 ns, `g_bank[0..5]` 1.325, 1.243, 1.316, 0.271, 0.422, 0.348 ns, `eq_table` 1.317 ns; flow database before the ECO: 0.986, 1.382, 1.270, 1.318, 0.072, 0.295, 0.235, 1.273 ns | r25, 1b69811, path reports | met; `g_bank[3]`, `[4]` and `[5]` below 0.3 ns before the ECO |
+| Setup, shift and capture | 20 MHz test clock | 4.37 ns at slow | r25, 1b69811, sign-off | met |
+| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.250 ns slow, 0.172 ns typical, 0.093 ns fast | r25, 1b69811, sign-off | met |
+| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.250 ns slow, 0.172 ns typical, 0.093 ns fast | r25, 1b69811, sign-off | met |
+| Reset recovery and removal | closed | recovery 0.599 ns, removal 0.218 ns at worst | r25, 1b69811, sign-off | met |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.28 ns at slow) | r25, 1b69811, sign-off | met |
+| Clock slew | 150 ps | 138.3 ps | r25, 1b69811, sign-off | met |
+| Slew, capacitance | Liberty's limits; 10 pF board load, 9.5 pF on the SPI and JTAG pins | no pin over at any corner | r25, 1b69811, sign-off | met |
+| Crossings, constraints, exceptions | every crossing bounded and listed | 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r25, 1b69811, sign-off | met |
+| Signal layers | Metal1 to Metal5 | 64,193 routed signal nets, none with wires above Metal5 (`make wire-layers`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r25, 1b69811, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
+| Run rate, no merges | 57.5 M runs/s (2 cycles a run) | 2.000 cycles, 57.50 M runs/s | r25, 1b69811, bench | met |
+| Run rate, every run merging | 23 M runs/s (5 cycles a run) | 2.964 cycles, 38.8 M runs/s | r25, 1b69811, bench | met |
+| BIST length | under 50,000 cycles | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 11 macros in turn is named by its index | r25, 1b69811, bench and own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL; gatesim 24 of 24; lane testbench 53,469 checks (`make lane-bench`, in CI) | r25, 1b69811, sign-off | met |
+| Coverage | 90% of lines and branches | 99.54% of lines, 98.35% of branches | r25, 1b69811, sign-off | met |
+| Mutants | at least 85%, and 70% in control logic | 26 of 30 (86.7%), 18 of 20 in control (90%); the survivors are in `doc/verification.rst`, and `saturating_adder.sv:40` is killed by the lane testbench | r25, 1b69811, sign-off | met |
+| Equivalence, RTL match | final netlist equal to the synthesized one and to the RTL | 8,290 registers, 21 outputs and 2,532 macro inputs proved equal to the synthesized netlist; RTL match passes | r25, 1b69811, sign-off | met |
+| Cells | about 31,000 (DIRECTIONS 12 to 18) | 47,682 cells at DIRECTIONS 12, buffers and ties aside | r25, 1b69811, sign-off | over the plan at every accepted DIRECTIONS |
+| Utilization | 53% | 53.20%: 1,241,899 um2 of cells and 919,551 um2 of macros over 4,063,058 um2 of core | r25, 1b69811, own check | met |
+| Die | at most 7,518,000 um2: the south edge sets the width, 53% the depth | 3523.00 x 2131.92 um, 7,510,754 um2; the core of 2828.64 x 1436.40 um is held to the rows that fit the outline | r25, 1b69811, sign-off | met |
+| Scan | 10 chains, no chain more than 5 flops longer than the shortest, one lockup latch each | 10 chains of 822 to 823 flops, one lockup latch each, every `SCE` on `scan_en`; the final netlist's shift and capture simulation passes | r25, 1b69811, own checks | met |
+| Static IR drop, workload | 1.6% at the dense-scene frame's power (2% at 1.25 times) | VDD 0.60%, VSS 0.53% at 100.8 mW (dense-scene frame, typical corner) | r25, 1b69811, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | VDD 0.86%, VSS 1.14% at 144.2 mW (1.25 times the BIST run's 115.3 mW) | r25, 1b69811, own check | met |
+| Clock tree | `clk` register skew at most 0.87 ns (a tenth of the period); macros ahead of the registers; fanout 8 | `clk` register skew 0.820 ns slow, 0.517 ns fast; SRAMs ahead of the `clk` register mean by 1.09 to 1.30 ns slow; every leaf within 8 sinks | r25, 1b69811, own check | met |
+| DRC, LVS, antennas, density | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 0 opens, 0 shorts; antennas pass | r25, 1b69811, sign-off | met, extra rules not run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 of 13 read back; each Liberty view has arcs from `clk` to `res_clk`, `res_valid`, `res_data[15:0]` and the checks of `res_ready` | r25, 1b69811, own check | met |
 
 ### Closed in this release
 
@@ -78,33 +78,29 @@ during the read access, so the write cycle holds a two-operand sum, and
 both lanes' loop trees are kit cells that keep their depth through
 synthesis, with the scan bypass select folded into the read data's first
 cell (stage table and trial in `runs/r20_lane_trial.rst`). Against r19,
-the area bank's loop went from -0.149 ns to 0.974 ns and `g_bank[4]`'s
-from -0.054 ns to 0.386 ns. Utilization is back on target: the core ring
-is narrower and the core fills the frozen outline (r22). The ECO repairs
-a second time on the extraction of its own route. The Liberty views carry
-the results bus, and the top-layer row states why the check cannot judge
+the area bank's loop went from -0.149 ns to 0.990 ns and `g_bank[4]`'s
+from -0.054 ns to 0.422 ns at sign-off. Utilization is back on target:
+the core ring is narrower and the core fills the frozen outline (r22).
+The ECO repairs a second time on the extraction of its own route, to
+0.3 ns of setup and 0.1 ns of hold, and routes only the nets that this
+round changed. A register that gets a clock-pin buffer has that buffer's
+delay added to its data pins' hold need. The Liberty views carry the
+results bus, and the top-layer row states why the check cannot judge
 this level.
 
 ### Open
 
-The table above is release 1.1's run r23 at 2175e56. Two ECO changes
-followed from it: ef643bd gives the data pins of a register that gets a
-clock-pin buffer the buffer's delay as extra hold need, and 493b86a has
-the second round repair to 0.3 ns of setup and 0.1 ns of hold and route
-only the nets that it changed. Their trial build r24 (`make signoff
-NUM_CORES=12` on these build inputs, the flow's stages before the ECO
-taken over from r23, whose inputs they share) passed every item of
-sign-off's slack group, and `signoff/pending` holds only the top-layer
-row.
+Sign-off's top-layer item counts port pins with the nets, as its
+documentation states, and at this level the 45 signal ports are the bond
+pads on TopMetal2, so it cannot judge the signal layers. It stays in
+`signoff/pending` as a 'tool:' row, and `make wire-layers` stands in.
 
-`g_bank[3]`, `[4]` and `[5]` have less than the 0.3 ns asked of the loops
-on the flow's database before the ECO (0.072, 0.295 and 0.235 ns), and
-`g_bank[3]` has 0.124 ns on r23's database of record. Sign-off's top-layer
-item counts port pins with the nets, as its documentation states, and at
-this level the 45 signal ports are the bond pads on TopMetal2, so it
-cannot judge the signal layers; `make wire-layers` stands in. The cell
-count stays above the planned 31,000 at every accepted `DIRECTIONS`, and
-is neither padded nor cut.
+`g_bank[3]`, `[4]` and `[5]`, in the middle bank row, have less than the
+0.3 ns asked of the loops on the flow's database before the ECO (0.072,
+0.295 and 0.235 ns), so the ECO, not the flow, gives them their margin
+(0.271 ns or more at sign-off). The extra rules of the DRC deck were not
+run on this database. The cell count stays above the planned 31,000 at
+every accepted `DIRECTIONS`, and is neither padded nor cut.
 
 ## Layout of the repository
 
