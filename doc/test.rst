@@ -8,8 +8,9 @@ doorway-pa Production Test
 
 doorway-pa is tested in two parts. Full scan tests the logic for stuck-at
 faults, with every SRAM replaced by a bypass register of scan flops. A
-March C- BIST tests the 11 SRAM macros at the core clock. Both are
-controlled through an IEEE 1149.1 TAP. The pads and their bond-pad
+March C- BIST tests the 11 SRAM macros at the core clock (13 in the
+16-direction chip ``doorway_pa_d16``). Both are controlled through an
+IEEE 1149.1 TAP. The pads and their bond-pad
 positions are given in the pinout (``doc/pinout.rst``), and the order of
 every scan register in the scan chain map (``doc/chain_map.rst``). Figures
 marked with a run come from that run's database and simulations.
@@ -86,7 +87,7 @@ top bit.
      - IDCODE
      - identification
      - 32
-     - 0x1D0A0001
+     - 0x1D0A0001 (``doorway_pa_d16``: 0x1D0A4001)
      - selected after a TAP reset
    * - 0010
      - SCAN
@@ -119,7 +120,10 @@ An Update-IR with any code but SCAN ends the scan selection.
 2.2 IDCODE
 ----------
 
-The identification register holds 0x1D0A0001, with the fields below.
+The identification register holds 0x1D0A0001 in ``doorway_pa`` and
+0x1D0A4001 in ``doorway_pa_d16``, with the fields below. The part number
+is 0xD0A0 plus ``DIRECTIONS`` - 12, so a tester can tell every build of
+the chip apart.
 
 .. list-table:: IDCODE fields
    :header-rows: 1
@@ -132,7 +136,7 @@ The identification register holds 0x1D0A0001, with the fields below.
      - 0x1
    * - 27:12
      - part number
-     - 0xD0A0
+     - 0xD0A0 + ``DIRECTIONS`` - 12 (0xD0A0, 0xD0A4 in ``doorway_pa_d16``)
    * - 11:1
      - manufacturer identity
      - 0x000, none assigned
@@ -144,7 +148,8 @@ The identification register holds 0x1D0A0001, with the fields below.
 ------------------------
 
 The BIST status register is 6 + M bits long, where M is the number of
-macros (11 as built, so 17 bits). Capture-DR loads the bits below once the
+macros (11 in ``doorway_pa``, so 17 bits, and 13 in ``doorway_pa_d16``,
+so 19 bits). Capture-DR loads the bits below once the
 BIST has ended. Before that it loads done 0, pass 0, no fail flag and
 first_fail 15.
 
@@ -168,7 +173,8 @@ first_fail 15.
      - index of the first failing macro, 15 when none has failed
 
 At other values of ``DIRECTIONS`` the fail flags take bits 2 to M + 1 and
-first_fail bits M + 2 to M + 5.
+first_fail bits M + 2 to M + 5. In ``doorway_pa_d16`` these are bits 2 to
+14 and 15 to 18.
 
 The results are held until the next BIST_RUN or ``rst_n``. A TAP reset
 and ``SOFT_RESET`` keep them.
@@ -231,6 +237,10 @@ netlist.
      - ``hist_store``
      - ``u_core.u_statistics.u_hist_store.u_macro``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
+
+In ``doorway_pa_d16`` the banks ``proj_bank[0]`` to ``proj_bank[7]`` take
+indices 0 to 7, and ``area_bank``, ``eq_table``, ``line_runs_a``,
+``line_runs_b`` and ``hist_store`` take 8 to 12 in the same order.
 
 3 Scan test
 ===========

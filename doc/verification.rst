@@ -29,10 +29,13 @@ a register value. Where bench steps fall inside a running stream, their
 position is estimated from the bench's SPI time, so the model is run again
 with that time doubled and quadrupled, and every outcome must agree.
 
-Cases are made for one value of ``DIRECTIONS`` (12 unless given). Every
-script starts by reading ID, and the testbench stops when the chip reports
-another value. ``make cases`` writes the cases, and ``make cases-check``
-regenerates them into a scratch folder and fails on any difference.
+Cases are made for one value of ``DIRECTIONS`` each: 12 in
+``tests/cases/NAME/`` for ``doorway_pa`` and 16 in ``tests/cases/d16/NAME/``
+for ``doorway_pa_d16``, which the testbench selects with the define
+``DOORWAY_PA_D16``. Every script starts by reading ID, and the testbench
+stops when the chip reports another value. ``make cases`` writes both sets,
+and ``make cases-check`` regenerates each into a scratch folder and fails
+on any difference.
 
 2 Testbench
 ===========
@@ -82,8 +85,11 @@ The runs are selected by ``+test`` and listed below.
        clocks. Columns of rendered particles, one clear pixel apart, fill
        the whole line from the first pixel to the last and are cut by the
        frame's top and bottom. Wide columns hold U, V, comb and ring shapes,
-       whose arms merge. The frame holds 920 particles and 84 merges, with
-       183 runs per line on average and 201 at most. At most 201 labels are
+       whose arms merge. At 12 directions the frame holds 920 particles
+       and 84 merges, with 183 runs per line on average and 201 at most.
+       At 16 a record takes 72 cycles on the results bus against 56, so the
+       columns are spread to 2.5 pixels and the frame holds 827 particles
+       with 166 runs per line on average. At most 201 labels are
        in use at once (open, held after a merge, or closed and waiting for
        the results bus). The generator requires the fewest free labels to
        lie from 48 to 63, which is as dense as the labels allow without a

@@ -19,6 +19,11 @@ MAX_LINES      = 4096
 COPY_BLANKING  = 32
 CORE_PERIOD_PS = 8695
 
+# A READ is issued only once the record buffer is free, so consecutive
+# records stand this far apart even under backlog. The workload run showed
+# 10 to 12 core cycles at 12 and at 16 directions, and the larger is taken.
+READ_CYCLES    = 12
+
 ADDR_ID              = 0x00
 ADDR_CONTROL         = 0x01
 ADDR_CAPTURE         = 0x02
@@ -45,7 +50,7 @@ STATUS_RECORD_DROPPED = 0x10
 
 RESET_CAPTURE = 0x200
 RESET_BINNING = 0x822
-IDCODE        = 0x1D0A0001
+IDCODE_PART   = 0xD0A0
 
 ENTRY_RUN         = 0
 ENTRY_LINE_END    = 1
@@ -72,11 +77,12 @@ def projection_constants(directions):
 
 # Sizes that follow DIRECTIONS, set again for the cases of another build
 def configure(directions):
-    global DIRECTIONS, RECORD_CYCLES, ID_VALUE, COS_TABLE, SIN_TABLE, HEIGHT_TABLE
+    global DIRECTIONS, RECORD_CYCLES, ID_VALUE, IDCODE, COS_TABLE, SIN_TABLE, HEIGHT_TABLE
     assert directions % 2 == 0 and 12 <= directions <= 18, "DIRECTIONS must be even, 12 to 18"
     DIRECTIONS    = directions
-    RECORD_CYCLES = 2 * 4 * (directions // 2 + 1)
+    RECORD_CYCLES = 2 * 4 * (directions // 2 + 1) + READ_CYCLES
     ID_VALUE      = 0xD0A50100 | directions
+    IDCODE        = (0x1 << 28) | ((IDCODE_PART + directions - 12) << 12) | 0x001
     COS_TABLE, SIN_TABLE, HEIGHT_TABLE = projection_constants(directions)
 
 

@@ -633,9 +633,10 @@ def dense_column_shape(rng, kind, left, top, width, height):
 NARROW_KINDS = ["rod", "rod", "ellipse", "ellipse", "disc", "dot"]
 WIDE_KINDS   = ["u", "v", "comb", "ring"]
 NARROW_LOW   = 2.0
+COLUMN_GAP   = 2.0
 
 
-def dense_image(seed, width, height, wide_share):
+def dense_image(seed, width, height, wide_share, gap=COLUMN_GAP):
     rng = random.Random(seed)
     shapes = []
     left = 0.0
@@ -644,7 +645,7 @@ def dense_image(seed, width, height, wide_share):
         body = rng.uniform(8.0, 11.0) if wide else rng.uniform(NARROW_LOW, NARROW_LOW + 0.5)
 
         # last column flush with the line end
-        if width - (left + body) < NARROW_LOW + 2.0:
+        if width - (left + body) < NARROW_LOW + gap:
             left = width - body
         y = -rng.uniform(0.0, 12.0)
         while y < height:
@@ -657,7 +658,7 @@ def dense_image(seed, width, height, wide_share):
                 tall = rng.uniform(8.0, 20.0)
             shapes.append(dense_column_shape(rng, kind, left, y, body, tall))
             y += tall + rng.uniform(2.0, 2.4)
-        left += body + 2.0
+        left += body + gap
     return render(width, height, shapes, rng)
 
 
@@ -707,11 +708,18 @@ def bars_image(width, height, count=12):
 
 # The densest scene that keeps 48 labels free (32 below which records drop,
 # and the model's margin), at the full camera rate with the shortest line
-# blanking
+# blanking. Above 12 directions the results bus sends records more slowly
+# than that scene closes particles, so the columns are spread in steps of
+# 0.1 pixel until the margin holds.
 def case_workload():
     case = start("workload")
     case.write(ADDR_IRQ_ENABLE, 0x1)
-    image = dense_image(101, 1024, 48, 0.12)
+    for step in range(11):
+        gap = COLUMN_GAP + 0.1 * step
+        image = dense_image(101, 1024, 48, 0.12, gap)
+        estimate = copy.deepcopy(case.chip).stream(Stream().frames([image], line_blank=2).words, case.period_ps)
+        if estimate.min_free >= model.FREE_LOW + 16:
+            break
     runs = [len(model.line_runs(row, model.RESET_CAPTURE & 0x3FF, 0)) for row in image]
     merges = case.chip.labeler.merges
     case.mark(0)
@@ -719,9 +727,10 @@ def case_workload():
     case.mark(1)
     assert timing.min_free >= model.FREE_LOW + 16 and timing.min_free < model.FREE_LOW + 32
     case.wait_irq()
-    case.notes.append("%d lines, %d particles, %d merges, runs per line %d mean and %d most, %d labels in use at most"
+    case.notes.append("%d lines, %d particles, %d merges, runs per line %d mean and %d most, %d labels in use at most, "
+                      "columns %.1f pixels apart"
                       % (len(image), case.chip.particles, case.chip.labeler.merges - merges,
-                         round(sum(runs) / len(runs)), max(runs), model.LABELS - timing.min_free))
+                         round(sum(runs) / len(runs)), max(runs), model.LABELS - timing.min_free, gap))
     finish(case, status=0x01)
     case.end()
     return case
@@ -1237,6 +1246,25 @@ def case_frames():
     return case
 
 
+# Narrowest frame, and its first line, in which a dot above a run to the
+# line end takes the direction 9 minimum from 4,096 or more to below it.
+# The run's far end lowers that projection only while the direction leans
+# back far enough, which at 18 directions it does not.
+def bit12_crossing(direction=9, limit=4096):
+    threshold = model.RESET_CAPTURE & 0x3FF
+    for width in range(4, 34, 2):
+        dot = model.line_runs(runs_image(width, [[(0, 0)]])[0], threshold, 0)[0]
+        bar = model.line_runs(runs_image(width, [[(0, width - 1)]])[0], threshold, 0)[0]
+        for line in range(4000):
+            if line % 100 < 5 or (line + 1) % 100 < 5:
+                continue
+            upper = model.Record(dot[2], dot[3], line, 1).pmin[direction]
+            lower = model.Record(bar[2], bar[3], line + 1, 1).pmin[direction]
+            if upper >= limit and 0 <= lower < limit:
+                return width, line
+    return 4, None
+
+
 def case_overflow():
     case = start("overflow")
     case.send(Stream().frames([small_scene(101, 256, 16, 4)]))
@@ -1267,22 +1295,26 @@ def case_overflow():
     case.read_bits(ADDR_STATUS, 0x1F, 0x01)
     case.write(ADDR_STATUS, 0x1F)
 
-    # 4,097 lines: the run on line 4,096 discards the frame. The particle
-    # on lines 1,449 and 1,450 takes its direction 9 minimum from 4,096 to
-    # below it, so bit 12 alone decides the compare.
+    # 4,097 lines: the run on line 4,096 discards the frame. A particle on
+    # two lines takes its direction 9 minimum from 4,096 or more to below
+    # it, so bit 12 alone decides the compare (lines 1,449 and 1,450 of a
+    # 4-pixel frame at 12 directions).
+    width, line = bit12_crossing()
+    if line is None:
+        case.notes.append("no line pair takes the direction 9 minimum below 4,096")
     rows = []
     for y in range(4097):
         if y % 100 < 5 and y < 4000:
             rows.append([(1, 2)])
-        elif y == 1449:
+        elif y == line:
             rows.append([(0, 0)])
-        elif y == 1450:
-            rows.append([(0, 3)])
+        elif line is not None and y == line + 1:
+            rows.append([(0, width - 1)])
         elif y >= 4090:
             rows.append([(0, 1)])
         else:
             rows.append([])
-    case.send(Stream().frames([runs_image(4, rows)], line_blank=2))
+    case.send(Stream().frames([runs_image(width, rows)], line_blank=2))
     assert case.chip.status & model.STATUS_LINE_OVERFLOW
     case.wait_irq()
     case.wait_idle()
@@ -1387,28 +1419,40 @@ def compare(reference, candidate):
     return same
 
 
+RELEASED_DIRECTIONS = model.DIRECTIONS
+
+
+# The released build keeps its cases at the top, a derivative in dN
+def default_folder(directions):
+    if directions == RELEASED_DIRECTIONS:
+        return "tests/cases"
+    return "tests/cases/d%d" % directions
+
+
 def main():
     parser = argparse.ArgumentParser(description="generate the testbench cases")
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", help="case folder (default tests/cases, or tests/cases/dN for another build)")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     parser.add_argument("--directions", type=int, default=model.DIRECTIONS,
                         help="DIRECTIONS of the RTL build (default %(default)s)")
     arguments = parser.parse_args()
+    folder = arguments.out or default_folder(arguments.directions)
     model.configure(arguments.directions)
     names = arguments.case or list(CASES)
     if arguments.check:
         scratch = tempfile.mkdtemp(prefix="doorway_cases_")
         try:
             generate(scratch, names, verbose=False)
-            if not compare(arguments.out, scratch):
-                print("tests/cases is not what model/make_cases.py generates")
+            if not compare(folder, scratch):
+                print("%s is not what model/make_cases.py generates at %d directions"
+                      % (folder, arguments.directions))
                 return 1
         finally:
             shutil.rmtree(scratch)
-        print("cases match")
+        print("%s: %d cases match at %d directions" % (folder, len(names), arguments.directions))
         return 0
-    generate(arguments.out, names)
+    generate(folder, names)
     return 0
 
 

@@ -2,9 +2,17 @@
 // doorway_pa.sv : chip top with pad ring and core
 // ==========================================================================
 
+// The 16-direction derivative is the same chip under its own name, so
+// that both can stand in one library
+`ifdef DOORWAY_PA_D16
+module doorway_pa_d16 #(
+  parameter int DIRECTIONS = 16
+) (
+`else
 module doorway_pa #(
   parameter int DIRECTIONS = 12
 ) (
+`endif
   input  wire        clk,
   input  wire        rst_n,
   input  wire        pix_clk,

@@ -26,7 +26,8 @@ module jtag_tap #(
   localparam logic [3:0]  IR_SCAN        = 4'b0010;
   localparam logic [3:0]  IR_BIST_RUN    = 4'b0011;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1D0A0001;
+  localparam logic [15:0] PART_NUMBER    = 16'hD0A0 + 16'(DIRECTIONS - 12);
+  localparam logic [31:0] IDCODE_VALUE   = {4'h1, PART_NUMBER, 11'h000, 1'b1};
   localparam int          STATUS_BITS    = NMACROS + 6;
 
   // --------------------------------------------------------------------------

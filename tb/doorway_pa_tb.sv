@@ -4,6 +4,15 @@
 
 `timescale 1ns/1ps
 
+// Chip under test and its case folder
+`ifdef DOORWAY_PA_D16
+  `define DOORWAY_CHIP  doorway_pa_d16
+  `define DOORWAY_CASES "tests/cases/d16/"
+`else
+  `define DOORWAY_CHIP  doorway_pa
+  `define DOORWAY_CASES "tests/cases/"
+`endif
+
 module doorway_pa_tb;
 
   // --------------------------------------------------------------------------
@@ -34,7 +43,8 @@ module doorway_pa_tb;
   localparam int          BIST_SLACK         = 16;
   localparam int          BIST_LIMIT         = 60000;
 
-  localparam logic [31:0] IDCODE_VALUE       = 32'h1D0A0001;
+  localparam logic [3:0]  IDCODE_VERSION     = 4'h1;
+  localparam logic [15:0] IDCODE_PART_BASE   = 16'hD0A0;
   localparam logic [23:0] ID_PREFIX          = 24'hD0A501;
 
   // register addresses
@@ -121,7 +131,7 @@ module doorway_pa_tb;
   assign (weak0, weak1) spi_miso = miso_keeper;
   assign (weak0, weak1) tdo      = tdo_keeper;
 
-  doorway_pa dut (
+  `DOORWAY_CHIP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_clk   (pix_clk),
@@ -165,6 +175,7 @@ module doorway_pa_tb;
   int          directions;
   int          record_length;
   int          macro_count;
+  logic [31:0] idcode_value;
 
   int          pixel_next;
   int          pixel_remaining;
@@ -577,8 +588,9 @@ module doorway_pa_tb;
     if (ir_model != IR_IDCODE)
       tap_load_ir(IR_IDCODE);
     tap_shift_dr(32, 64'h0, shifted);
-    if (shifted[31:0] !== IDCODE_VALUE)
-      fail($sformatf("IDCODE 0x%08h, expected 0x%08h", shifted[31:0], IDCODE_VALUE));
+    $display("IDCODE read 0x%08h", shifted[31:0]);
+    if (shifted[31:0] !== idcode_value)
+      fail($sformatf("IDCODE 0x%08h, expected 0x%08h", shifted[31:0], idcode_value));
     tap_check_bypass(IR_BYPASS);
     tap_check_bypass(IR_UNUSED);
     probe_tdo(released);
@@ -682,9 +694,9 @@ module doorway_pa_tb;
     tap_pause_step(1'b1, "Update-DR");
     tap_idle_step();
     tap_shift_dr(32, 64'h0, read_back);
-    if (read_back[31:0] !== IDCODE_VALUE)
+    if (read_back[31:0] !== idcode_value)
       fail($sformatf("IDCODE 0x%08h after an IR scan of no length, expected 0x%08h",
-                     read_back[31:0], IDCODE_VALUE));
+                     read_back[31:0], idcode_value));
     tap_load_ir(IR_BYPASS);
 
     // IDCODE through Pause-IR
@@ -724,8 +736,8 @@ module doorway_pa_tb;
     tap_pause_step(1'b1, "Exit2-DR");
     tap_pause_step(1'b1, "Update-DR");
     tap_idle_step();
-    if (shifted !== IDCODE_VALUE)
-      fail($sformatf("IDCODE 0x%08h through Pause-DR, expected 0x%08h", shifted, IDCODE_VALUE));
+    if (shifted !== idcode_value)
+      fail($sformatf("IDCODE 0x%08h through Pause-DR, expected 0x%08h", shifted, idcode_value));
   endtask
 
   // SCAN in test mode replaces the results clock by clk. rst_n keeps the
@@ -1114,7 +1126,7 @@ module doorway_pa_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {`DOORWAY_CASES, case_name, "/"};
 
     if (!file_exists({folder, "script.hex"}))
       fatal({"no case file ", folder, "script.hex"});
@@ -1400,6 +1412,7 @@ module doorway_pa_tb;
     directions         = 0;
     record_length      = 0;
     macro_count        = 0;
+    idcode_value       = 'x;
     foreach (figure_ended[i])
       figure_ended[i] = 1'b0;
 
@@ -1435,6 +1448,7 @@ module doorway_pa_tb;
     directions    = identity[7:0];
     record_length = 4 * (directions / 2 + 1);
     macro_count   = directions / 2 + 5;
+    idcode_value  = {IDCODE_VERSION, IDCODE_PART_BASE + 16'(directions - 12), 11'h000, 1'b1};
     if (directions % 2 != 0 || directions < 12 || directions > 18)
       fatal($sformatf("ID register reports DIRECTIONS %0d, not an even value from 12 to 18", directions));
     if (directions != case_directions)
@@ -1443,8 +1457,8 @@ module doorway_pa_tb;
     if (record_words % record_length != 0)
       fatal($sformatf("records.hex holds %0d transfers, not a multiple of the %0d-transfer record",
                       record_words, record_length));
-    $display("DIRECTIONS %0d: records of %0d transfers, BIST_STATUS of %0d bits",
-             directions, record_length, 6 + macro_count);
+    $display("DIRECTIONS %0d: records of %0d transfers, BIST_STATUS of %0d bits, IDCODE 0x%08h",
+             directions, record_length, 6 + macro_count, idcode_value);
 
     // Script
     for (step_number = 0; step_number < script_length; step_number++) begin
@@ -1464,3 +1478,6 @@ module doorway_pa_tb;
   end
 
 endmodule
+
+`undef DOORWAY_CHIP
+`undef DOORWAY_CASES

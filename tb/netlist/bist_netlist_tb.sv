@@ -11,7 +11,6 @@ module bist_netlist_tb;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_RUN    = 4'b0011;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1D0A0001;
   localparam int          BIST_LIMIT     = 60000;
 
   logic        clk;
@@ -36,7 +35,7 @@ module bist_netlist_tb;
   logic        test_mode;
   logic        scan_en;
 
-  doorway_pa dut (
+  `NETSIM_CHIP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_clk   (pix_clk),

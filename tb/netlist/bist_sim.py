@@ -14,7 +14,6 @@ import netsim
 
 BENCH        = os.path.join(netsim.BENCH_FOLDER, "bist_netlist_tb.sv")
 TOP          = "bist_netlist_tb"
-IDCODE       = 0x1D0A0001
 MARCH_CYCLES = 2 * 10 * 512
 SLACK        = 16
 POLL_TCK     = 14
@@ -54,7 +53,7 @@ def body(report, arguments):
     netlist = netsim.Netlist(arguments.netlist)
     folder = os.path.abspath(arguments.work)
     os.makedirs(folder, exist_ok=True)
-    prepared = netsim.Prepared(netlist, folder)
+    prepared = netsim.Prepared(netlist, folder, arguments.top)
     sources = prepared.write()
     cells = {name: cell for cell, name, _ in netlist.instances}
     by_index = {index: name for name, index in prepared.macros.items()}
@@ -75,14 +74,17 @@ def body(report, arguments):
     with open(run_path, "w") as handle:
         handle.write("".join("%d %d %d %d\n" % run for run in runs))
 
-    image = netsim.compile_bench(folder, BENCH, TOP, sources, defines=["NETSIM_FAULT_SCOPE=" + TOP])
+    image = netsim.compile_bench(folder, BENCH, TOP, sources, prepared.top,
+                                 defines=["NETSIM_FAULT_SCOPE=" + TOP])
     timeout = arguments.timeout * len(runs)
     log = netsim.run_image(image, ["+runs=" + run_path, "+macros=%d" % count, "+clk_ns=%s" % arguments.clk_ns],
                            os.path.join(folder, "simulation.log"), timeout)
 
     idcode = re.search(r"^BIST IDCODE ([0-9a-fA-FxXzZ]+)", log, re.M)
-    report.item("idcode", bool(idcode) and idcode.group(1).lower() == "%08x" % IDCODE,
-                idcode.group(1) if idcode else "no IDCODE line")
+    expected = "%08x" % netsim.idcode(count)
+    report.item("idcode", bool(idcode) and idcode.group(1).lower() == expected,
+                "%s, expected %s at %d directions" % (idcode.group(1) if idcode else "no IDCODE line",
+                                                     expected, netsim.directions(count)))
 
     results = re.findall(r"^BIST RUN (\d+) FAULT (-?\d+) POLLS (\d+) FIRST (\S) CYCLES (\d+) STATUS ([01xz]+)$",
                          log, re.M)
@@ -130,6 +132,7 @@ def body(report, arguments):
 def main():
     parser = argparse.ArgumentParser(description="memory BIST simulation of the netlist")
     parser.add_argument("--netlist", required=True, help="synthesized, stitched or final netlist")
+    parser.add_argument("--top", default=netsim.DEFAULT_TOP, help="module name of the chip")
     parser.add_argument("--work", default="build/netsim/bist", help="scratch folder")
     parser.add_argument("--faults", default="last",
                         help="macro indices that carry a stuck cell, one run each: list, last, all or none")

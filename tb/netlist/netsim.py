@@ -16,6 +16,7 @@ IO_MODEL      = os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v")
 SRAM_MODELS   = os.path.join(KIT, "sg13g2_sram", "verilog")
 SRAM_CORE     = os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 BENCH_FOLDER  = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_TOP   = "doorway_pa"
 
 SEQUENTIAL    = re.compile(r"^sg13g2_(s?dfrbpq?|sdfbbp|dl[hl]r?q?)_\d+$")
 CLOCK_GATE    = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -81,6 +82,25 @@ def need_file(path, what):
     if not path or not os.path.isfile(path):
         raise CheckError("%s not found: %s" % (what, path))
     return os.path.abspath(path)
+
+
+# --------------------------------------------------------------------------
+# Chip identity
+# --------------------------------------------------------------------------
+
+# IDCODE and the SPI ID register follow DIRECTIONS, which is taken from
+# the netlist's macro count (DIRECTIONS / 2 line banks and five others)
+def directions(macros):
+    return 2 * (macros - 5)
+
+
+def idcode(macros):
+    part = 0xD0A0 + directions(macros) - 12
+    return (0x1 << 28) | (part << 12) | 0x1
+
+
+def spi_id(macros):
+    return 0xD0A50100 | directions(macros)
 
 
 # --------------------------------------------------------------------------
@@ -319,9 +339,12 @@ def macro_indices(netlist):
 
 
 class Prepared:
-    def __init__(self, netlist, folder):
+    def __init__(self, netlist, folder, top=DEFAULT_TOP):
+        if not re.search(r"^\s*module\s+%s\s*\(" % re.escape(top), netlist.text, re.M):
+            raise CheckError("netlist %s has no module %s" % (netlist.path, top))
         self.netlist = netlist
         self.folder = folder
+        self.top = top
         self.ports = kit_ports(CELL_MODEL)
         self.macros = macro_indices(netlist)
         self.sources = clock_sources(netlist, self.ports)
@@ -392,10 +415,11 @@ class Prepared:
 # Icarus
 # --------------------------------------------------------------------------
 
-def compile_bench(folder, bench, top, sources, defines=(), log_name="compile.log"):
+# Chip module named by NETSIM_CHIP in the bench
+def compile_bench(folder, bench, top, sources, chip, defines=(), log_name="compile.log"):
     image = os.path.join(folder, top + ".vvp")
     log = os.path.join(folder, log_name)
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", top, "-o", image]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DNETSIM_CHIP=" + chip, "-s", top, "-o", image]
     command += ["-D%s" % define for define in defines]
     command += [need_file(bench, "bench")] + list(sources)
     if os.path.exists(image):

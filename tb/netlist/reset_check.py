@@ -20,16 +20,17 @@ def body(report, arguments):
     netlist = netsim.Netlist(arguments.netlist)
     folder = os.path.abspath(arguments.work)
     os.makedirs(folder, exist_ok=True)
-    prepared = netsim.Prepared(netlist, folder)
+    prepared = netsim.Prepared(netlist, folder, arguments.top)
     sources = prepared.write()
+    count = len(prepared.macros)
+    if arguments.macros not in (None, count):
+        raise netsim.CheckError("netlist holds %d macros, expected %d" % (count, arguments.macros))
+    report.item("macros", True, "%d macros, so %d directions" % (count, netsim.directions(count)))
 
-    # ID register as built: DIRECTIONS follows from the macro count
-    directions = 2 * (len(prepared.macros) - 5)
-    identity = 0xD0A50100 | directions
-
-    image = netsim.compile_bench(folder, BENCH, TOP, sources)
-    log = netsim.run_image(image, ["+id=%08x" % identity, "+clk_ns=%s" % arguments.clk_ns],
-                           os.path.join(folder, "simulation.log"), arguments.timeout)
+    image = netsim.compile_bench(folder, BENCH, TOP, sources, prepared.top)
+    plusargs = ["+id=%08x" % netsim.spi_id(count), "+idcode=%08x" % netsim.idcode(count),
+                "+clk_ns=%s" % arguments.clk_ns]
+    log = netsim.run_image(image, plusargs, os.path.join(folder, "simulation.log"), arguments.timeout)
 
     checks = re.findall(r"^RESET (PASS|FAIL) (.*?) \| (.*)$", log, re.M)
     summary = re.search(r"^RESET CHECKS (\d+) FAILED$", log, re.M)
@@ -44,6 +45,8 @@ def body(report, arguments):
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check of the netlist")
     parser.add_argument("--netlist", required=True, help="synthesized, stitched or final netlist")
+    parser.add_argument("--top", default=netsim.DEFAULT_TOP, help="module name of the chip")
+    parser.add_argument("--macros", type=int, help="macro count that the netlist must hold")
     parser.add_argument("--work", default="build/netsim/reset", help="scratch folder")
     parser.add_argument("--clk-ns", type=float, default=8.695)
     parser.add_argument("--timeout", type=int, default=900, help="simulation limit in seconds")

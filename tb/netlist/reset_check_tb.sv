@@ -33,7 +33,7 @@ module reset_check_tb;
   logic        test_mode;
   logic        scan_en;
 
-  doorway_pa dut (
+  `NETSIM_CHIP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_clk   (pix_clk),
@@ -205,6 +205,7 @@ module reset_check_tb;
   // --------------------------------------------------------------------------
 
   logic [31:0] expected_id;
+  logic [31:0] expected_idcode;
   int          res_clk_rises;
   logic        last_res_clk;
 
@@ -222,8 +223,8 @@ module reset_check_tb;
     tms       = 1'b0;
     tdi       = 1'b0;
     failures  = 0;
-    if (!$value$plusargs("id=%h", expected_id)) begin
-      $display("RESET FAIL: +id= is required");
+    if (!$value$plusargs("id=%h", expected_id) || !$value$plusargs("idcode=%h", expected_idcode)) begin
+      $display("RESET FAIL: +id= and +idcode= are required");
       $finish;
     end
 
@@ -251,7 +252,7 @@ module reset_check_tb;
     // TAP left in Test-Logic-Reset by rst_n, then in Run-Test/Idle: a DR
     // scan gives IDCODE
     tap_idcode();
-    check("tap idcode", idcode === 32'h1D0A0001, $sformatf("%h", idcode));
+    check("tap idcode", idcode === expected_idcode, $sformatf("%h, expected %h", idcode, expected_idcode));
     watch("tdo after idcode", 1'b0, 8);
 
     // SPI after the reset: a read of ID drives spi_miso, then releases it

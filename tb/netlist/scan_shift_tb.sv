@@ -41,7 +41,7 @@ module scan_shift_tb;
   logic        test_mode;
   logic        scan_en;
 
-  doorway_pa dut (
+  `NETSIM_CHIP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_clk   (pix_clk),

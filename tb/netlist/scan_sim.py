@@ -374,9 +374,9 @@ def body(report, arguments):
                 "%d scan registers" % len(mapped) if not unmapped else
                 "%d scan registers on no chain, first %s" % (len(unmapped), ", ".join(unmapped[:3])))
 
-    prepared = netsim.Prepared(netlist, folder)
+    prepared = netsim.Prepared(netlist, folder, arguments.top)
     sources = prepared.write()
-    image = netsim.compile_bench(folder, BENCH, TOP, sources)
+    image = netsim.compile_bench(folder, BENCH, TOP, sources, prepared.top)
 
     vectors, plan = build(chains, arguments.seed)
     vector_path = os.path.join(folder, "vectors.txt")
@@ -482,6 +482,7 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift and capture simulation of the netlist")
     parser.add_argument("--netlist", required=True, help="stitched or final netlist")
     parser.add_argument("--chains", required=True, help="chain map CSV of the same netlist")
+    parser.add_argument("--top", default=netsim.DEFAULT_TOP, help="module name of the chip")
     parser.add_argument("--work", default="build/netsim/scan", help="scratch folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="simulation limit in seconds")

@@ -9,8 +9,6 @@ import re
 import shutil
 import sys
 
-VIEW_FILES = re.compile(r"^doorway_pa(_\w+)?\.(gds|lef|v|lib|spef|sdc)$")
-
 
 def cut_spef(source, target):
     """Every net up to the middle of the file, so the rest is unannotated."""
@@ -57,11 +55,12 @@ def no_results_arcs(source, target):
         handle.writelines(kept)
 
 
+# Broken file by its name after the chip name
 CASES = {
-    "missing_lef":     ("doorway_pa.lef", None),
-    "cut_spef":        ("doorway_pa_slow.spef", cut_spef),
-    "missing_module":  ("doorway_pa.v", missing_module),
-    "no_results_arcs": ("doorway_pa_fast.lib", no_results_arcs),
+    "missing_lef":     (".lef", None),
+    "cut_spef":        ("_slow.spef", cut_spef),
+    "missing_module":  (".v", missing_module),
+    "no_results_arcs": ("_fast.lib", no_results_arcs),
 }
 
 
@@ -70,16 +69,19 @@ def main():
     parser.add_argument("--views", required=True, help="folder of good views")
     parser.add_argument("--out", required=True, help="folder to write, linking the good views")
     parser.add_argument("--case", required=True, choices=sorted(CASES))
+    parser.add_argument("--top", default="doorway_pa", help="chip name of every view")
     arguments = parser.parse_args()
 
-    broken, write = CASES[arguments.case]
+    ending, write = CASES[arguments.case]
+    broken = arguments.top + ending
+    view_files = re.compile(r"^%s(_\w+)?\.(gds|lef|v|lib|spef|sdc)$" % re.escape(arguments.top))
     if not os.path.isfile(os.path.join(arguments.views, broken)):
         sys.exit("break_views: no %s in %s" % (broken, arguments.views))
     shutil.rmtree(arguments.out, ignore_errors=True)
     os.makedirs(arguments.out)
 
     for name in sorted(os.listdir(arguments.views)):
-        if VIEW_FILES.match(name) and name != broken:
+        if view_files.match(name) and name != broken:
             os.symlink(os.path.abspath(os.path.join(arguments.views, name)), os.path.join(arguments.out, name))
     if write:
         write(os.path.join(arguments.views, broken), os.path.join(arguments.out, broken))
