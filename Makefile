@@ -2,7 +2,11 @@
 # Makefile : build, flow and checks of doorway-pa
 # ==========================================================================
 
-BUILD     ?= build
+# DIRECTIONS=16 builds the 16-direction derivative doorway_pa_d16 from the
+# same sources, in a build folder of its own
+CHIP      = $(if $(filter 16,$(DIRECTIONS)),doorway_pa_d16,doorway_pa)
+SUFFIX    = $(if $(filter 16,$(DIRECTIONS)),_d16)
+BUILD    ?= $(if $(filter 16,$(DIRECTIONS)),build/d16,build)
 NUM_CORES ?= 8
 
 # ==========================================================================
@@ -14,9 +18,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
             NUM_CORES=$(NUM_CORES)
 
-FLOW_VARIANT_DIR = $(if $(DIRECTIONS),d$(DIRECTIONS),base)
-FLOW_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/$(FLOW_VARIANT_DIR)
-PLACED_DB        = $(abspath $(BUILD))/doorway_pa/placed.odb
+FLOW_VARIANT_DIR = $(if $(filter-out 16,$(DIRECTIONS)),d$(DIRECTIONS),base)
+FLOW_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/$(CHIP)/$(FLOW_VARIANT_DIR)
+PLACED_DB        = $(abspath $(BUILD))/$(CHIP)/placed.odb
 
 .PHONY: synth floorplan check-setup gpl place place-repair place-timing cts route final layout-image \
         check-floorplan check-floorplan-fails check-gpl-fails clean-flow
@@ -82,7 +86,7 @@ final: route
 
 layout-image: final
 	openroad -python -exit flow/draw_layout.py \
-	  --db $(FLOW_RESULTS)/6_final.odb --png runs/layout_final.png
+	  --db $(FLOW_RESULTS)/6_final.odb --png runs/layout_final$(SUFFIX).png
 
 # --------------------------------------------------------------------------
 # GDS with seal ring and fill
@@ -90,14 +94,14 @@ layout-image: final
 
 .PHONY: gds
 
-FINAL_GDS = $(abspath $(BUILD))/doorway_pa/$(FLOW_VARIANT_DIR)/doorway_pa.gds
+FINAL_GDS = $(abspath $(BUILD))/$(CHIP)/$(FLOW_VARIANT_DIR)/$(CHIP).gds
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds flow/gds_finish.py
 	mkdir -p $(dir $@)
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd top=$(CHIP) \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$@
 
 $(FLOW_RESULTS)/6_final.gds:
@@ -125,9 +129,9 @@ $(FLOW_RESULTS)/6_final.gds:
 # seal ring and fill. A round of capture-mode hold repair cleared the res_ready hold
 # misses but put 214 results record registers over setup in func, which
 # that session cannot see, so it is not run.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/doorway_pa/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(CHIP)/eco
 ECO_ROUND_2 = $(ECO_RESULTS)/round_2
-ECO_GDS     = $(abspath $(BUILD))/doorway_pa/eco/doorway_pa.gds
+ECO_GDS     = $(abspath $(BUILD))/$(CHIP)/eco/$(CHIP).gds
 # Capture-mode hold on SCE needs 1.23 ns at the slow corner and 0.68 ns
 # at the fast one, and shift-mode hold from res_ready 0.76 and 0.35 ns
 # (r15). A second delay cell of 0.25 ns left res_ready 0.05 ns short at
@@ -217,7 +221,7 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb &: $(ECO_RESULTS)/6_1_fill
 
 $(ECO_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_finish.py
 	mkdir -p $(dir $@)
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd top=$(CHIP) \
 	  -rd input=$< -rd output=$@
 
 check-floorplan: gpl
@@ -225,7 +229,7 @@ check-floorplan: gpl
 	  --db $(PLACED_DB) --config flow/config.mk
 
 # The check must reject signals above Metal5 and a rotated macro
-ROTATED_DB = $(abspath $(BUILD))/doorway_pa/rotated.odb
+ROTATED_DB = $(abspath $(BUILD))/$(CHIP)/rotated.odb
 
 check-floorplan-fails: gpl
 	! openroad -python -exit flow/check_floorplan.py \
@@ -237,8 +241,8 @@ check-floorplan-fails: gpl
 
 # Each CI check must reject its bad input, and for the expected reason
 FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
-BAD_DB       = $(abspath $(BUILD))/doorway_pa/bad_floorplan.odb
-BAD_LOG      = $(abspath $(BUILD))/doorway_pa/bad_floorplan.log
+BAD_DB       = $(abspath $(BUILD))/$(CHIP)/bad_floorplan.odb
+BAD_LOG      = $(abspath $(BUILD))/$(CHIP)/bad_floorplan.log
 
 check-gpl-fails: floorplan
 	mkdir -p $(dir $(BAD_DB))
@@ -277,32 +281,32 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 VIEW_ENV      = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-VIEWS = $(VIEWS_DIR)/doorway_pa.gds $(VIEWS_DIR)/doorway_pa.lef $(VIEWS_DIR)/doorway_pa.v \
-        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/doorway_pa_$(corner).lib $(VIEWS_DIR)/doorway_pa_$(corner).spef) \
-        $(foreach mode,$(MODES),$(VIEWS_DIR)/doorway_pa_$(mode).sdc)
+VIEWS = $(VIEWS_DIR)/$(CHIP).gds $(VIEWS_DIR)/$(CHIP).lef $(VIEWS_DIR)/$(CHIP).v \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(CHIP)_$(corner).lib $(VIEWS_DIR)/$(CHIP)_$(corner).spef) \
+        $(foreach mode,$(MODES),$(VIEWS_DIR)/$(CHIP)_$(mode).sdc)
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/doorway_pa.gds: $(VIEWS_GDS)
+$(VIEWS_DIR)/$(CHIP).gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/doorway_pa.lef $(VIEWS_DIR)/doorway_pa.v &: $(VIEWS_DB) flow/write_abstract.tcl
+$(VIEWS_DIR)/$(CHIP).lef $(VIEWS_DIR)/$(CHIP).v &: $(VIEWS_DB) flow/write_abstract.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	$(VIEW_ENV) openroad -exit -no_splash flow/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
+	VIEWS_TOP=$(CHIP) $(VIEW_ENV) openroad -exit -no_splash flow/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
 
 # One corner per session, so that no corner takes another's delays
-$(VIEWS_DIR)/doorway_pa_%.lib $(VIEWS_DIR)/doorway_pa_%.spef: $(VIEWS_DB) flow/write_views.tcl flow/views_common.tcl
+$(VIEWS_DIR)/$(CHIP)_%.lib $(VIEWS_DIR)/$(CHIP)_%.spef: $(VIEWS_DB) flow/write_views.tcl flow/views_common.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	VIEW_CORNER=$* $(VIEW_ENV) openroad -exit -no_splash flow/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
+	VIEW_CORNER=$* VIEWS_TOP=$(CHIP) $(VIEW_ENV) openroad -exit -no_splash flow/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
 
-$(VIEWS_DIR)/doorway_pa_%.sdc: $(VIEWS_DB) flow/write_mode_sdc.tcl flow/views_common.tcl $(wildcard flow/constraints/*)
+$(VIEWS_DIR)/$(CHIP)_%.sdc: $(VIEWS_DB) flow/write_mode_sdc.tcl flow/views_common.tcl $(wildcard flow/constraints/*)
 	mkdir -p $(VIEWS_DIR)/logs
-	VIEW_MODE=$* $(VIEW_ENV) openroad -exit -no_splash flow/write_mode_sdc.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
+	VIEW_MODE=$* VIEWS_TOP=$(CHIP) $(VIEW_ENV) openroad -exit -no_splash flow/write_mode_sdc.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1
 
 # Every view read once by a tool that takes it
 views-check:
-	python3 flow/check_views.py --views $(VIEWS_DIR) --tech-lef $(TECH_LEF)
+	python3 flow/check_views.py --views $(VIEWS_DIR) --tech-lef $(TECH_LEF) --top $(CHIP)
 
 # A view missing, a SPEF cut short, a netlist with an undefined module and
 # a timing model without the results port's arcs must each fail, and for
@@ -310,17 +314,17 @@ views-check:
 BAD_VIEWS = $(abspath $(BUILD))/views_bad
 
 views-check-fails:
-	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_lef --case missing_lef
-	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_lef --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/missing_lef.out 2>&1; \
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_lef --case missing_lef --top $(CHIP)
+	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_lef --tech-lef $(TECH_LEF) --top $(CHIP) > $(BAD_VIEWS)/missing_lef.out 2>&1; \
 	  test $$? -eq 1 && grep -q '^VIEWS FAIL lef .*: missing' $(BAD_VIEWS)/missing_lef.out
-	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/cut_spef --case cut_spef
-	python3 flow/check_views.py --views $(BAD_VIEWS)/cut_spef --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/cut_spef.out 2>&1; \
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/cut_spef --case cut_spef --top $(CHIP)
+	python3 flow/check_views.py --views $(BAD_VIEWS)/cut_spef --tech-lef $(TECH_LEF) --top $(CHIP) > $(BAD_VIEWS)/cut_spef.out 2>&1; \
 	  test $$? -eq 1 && grep -q '^VIEWS FAIL spef slow .* unannotated' $(BAD_VIEWS)/cut_spef.out
-	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_module --case missing_module
-	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_module --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/missing_module.out 2>&1; \
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/missing_module --case missing_module --top $(CHIP)
+	python3 flow/check_views.py --views $(BAD_VIEWS)/missing_module --tech-lef $(TECH_LEF) --top $(CHIP) > $(BAD_VIEWS)/missing_module.out 2>&1; \
 	  test $$? -eq 1 && grep -q '^VIEWS FAIL netlist .*not part of the design' $(BAD_VIEWS)/missing_module.out
-	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/no_results_arcs --case no_results_arcs
-	python3 flow/check_views.py --views $(BAD_VIEWS)/no_results_arcs --tech-lef $(TECH_LEF) > $(BAD_VIEWS)/no_results_arcs.out 2>&1; \
+	python3 tests/cases/views/break_views.py --views $(VIEWS_DIR) --out $(BAD_VIEWS)/no_results_arcs --case no_results_arcs --top $(CHIP)
+	python3 flow/check_views.py --views $(BAD_VIEWS)/no_results_arcs --tech-lef $(TECH_LEF) --top $(CHIP) > $(BAD_VIEWS)/no_results_arcs.out 2>&1; \
 	  test $$? -eq 1 && grep -q '^VIEWS FAIL liberty fast .*no rising_edge arc from clk' $(BAD_VIEWS)/no_results_arcs.out
 
 # --------------------------------------------------------------------------
@@ -388,7 +392,23 @@ ir-bist-fails:
 .PHONY: loop-report
 
 loop-report:
-	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(VIEWS_DIR)/doorway_pa_slow.spef \
+	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(VIEWS_DIR)/$(CHIP)_slow.spef \
+	  openroad -exit -no_splash flow/report_loops.tcl
+
+# The same on the legal placement, before the tree, and on the flow's
+# routed database before the ECO, with the ECO's first extraction at the
+# slow corner's scale
+FLOW_SLOW_SPEF = $(ECO_RESULTS)/flow_slow.spef
+
+.PHONY: loop-report-place loop-report-flow
+
+loop-report-place:
+	LOOP_DB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_splash flow/report_loops.tcl
+
+loop-report-flow: $(ECO_RESULTS)/nominal.spef
+	sed 's/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $< > $(FLOW_SLOW_SPEF)
+	LOOP_DB=$(FLOW_RESULTS)/6_final.odb LOOP_SPEF=$(FLOW_SLOW_SPEF) \
 	  openroad -exit -no_splash flow/report_loops.tcl
 
 # --------------------------------------------------------------------------
@@ -406,7 +426,7 @@ NETSIM_WORK     = $(abspath $(BUILD))/netsim
 # position code that gives every register of the chip a value of its own
 scan-sim:
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) \
-	  --work $(NETSIM_WORK)/scan
+	  --top $(CHIP) --work $(NETSIM_WORK)/scan
 
 # Wrong chain maps, one simulation each, NETSIM_JOBS side by side: two
 # neighbouring registers swapped, one left out, two registers two bits
@@ -426,21 +446,21 @@ scan-twin-swapped:
 	mkdir -p $(NETSIM_WORK)
 	$(CORRUPT_MAP) --out $(NETSIM_WORK)/swapped_chains.csv --mode swap
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/swapped_chains.csv \
-	  --work $(NETSIM_WORK)/scan_swapped > $(NETSIM_WORK)/scan_swapped.out 2>&1; \
+	  --top $(CHIP) --work $(NETSIM_WORK)/scan_swapped > $(NETSIM_WORK)/scan_swapped.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL alternating load' $(NETSIM_WORK)/scan_swapped.out
 
 scan-twin-short:
 	mkdir -p $(NETSIM_WORK)
 	$(CORRUPT_MAP) --out $(NETSIM_WORK)/short_chains.csv --mode drop
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/short_chains.csv \
-	  --work $(NETSIM_WORK)/scan_short > $(NETSIM_WORK)/scan_short.out 2>&1; \
+	  --top $(CHIP) --work $(NETSIM_WORK)/scan_short > $(NETSIM_WORK)/scan_short.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL flush ' $(NETSIM_WORK)/scan_short.out
 
 scan-twin-two-apart:
 	mkdir -p $(NETSIM_WORK)
 	$(CORRUPT_MAP) --out $(NETSIM_WORK)/two_apart_chains.csv --mode swap --chain 5 --distance 2
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/two_apart_chains.csv \
-	  --work $(NETSIM_WORK)/scan_two_apart > $(NETSIM_WORK)/scan_two_apart.out 2>&1; \
+	  --top $(CHIP) --work $(NETSIM_WORK)/scan_two_apart > $(NETSIM_WORK)/scan_two_apart.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL position code' $(NETSIM_WORK)/scan_two_apart.out && \
 	  grep -q '^PASS alternating load' $(NETSIM_WORK)/scan_two_apart.out
 
@@ -448,7 +468,7 @@ scan-twin-exchanged:
 	mkdir -p $(NETSIM_WORK)
 	$(CORRUPT_MAP) --out $(NETSIM_WORK)/exchanged_chains.csv --mode exchange --chain 3 --other 7
 	python3 tb/netlist/scan_sim.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_WORK)/exchanged_chains.csv \
-	  --work $(NETSIM_WORK)/scan_exchanged > $(NETSIM_WORK)/scan_exchanged.out 2>&1; \
+	  --top $(CHIP) --work $(NETSIM_WORK)/scan_exchanged > $(NETSIM_WORK)/scan_exchanged.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL position code' $(NETSIM_WORK)/scan_exchanged.out && \
 	  grep -q '^PASS alternating load' $(NETSIM_WORK)/scan_exchanged.out
 
@@ -465,10 +485,10 @@ bist-sim:
 	$(MAKE) --no-print-directory -k -j$(NETSIM_JOBS) --output-sync=target bist-run-clean $(BIST_STUCK)
 
 bist-run-clean:
-	$(BIST_SIM) --faults none --work $(NETSIM_WORK)/bist_clean
+	$(BIST_SIM) --top $(CHIP) --faults none --work $(NETSIM_WORK)/bist_clean
 
 $(BIST_STUCK): bist-run-stuck-%:
-	$(BIST_SIM) --faults $* --no-clean --work $(NETSIM_WORK)/bist_stuck_$*
+	$(BIST_SIM) --top $(CHIP) --faults $* --no-clean --work $(NETSIM_WORK)/bist_stuck_$*
 
 # The stuck run of macro 7 judged as a clean run, and as if it named macro 8
 bist-sim-fails:
@@ -477,24 +497,25 @@ bist-sim-fails:
 
 bist-twin-judged-clean:
 	mkdir -p $(NETSIM_WORK)
-	$(BIST_SIM) --faults 7 --no-clean --expect clean --work $(NETSIM_WORK)/bist_judged_clean \
+	$(BIST_SIM) --top $(CHIP) --faults 7 --no-clean --expect clean --work $(NETSIM_WORK)/bist_judged_clean \
 	  > $(NETSIM_WORK)/bist_judged_clean.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL stuck macro 7 ' $(NETSIM_WORK)/bist_judged_clean.out
 
 bist-twin-wrong-index:
 	mkdir -p $(NETSIM_WORK)
-	$(BIST_SIM) --faults 7 --no-clean --expect 8 --work $(NETSIM_WORK)/bist_wrong_index \
+	$(BIST_SIM) --top $(CHIP) --faults 7 --no-clean --expect 8 --work $(NETSIM_WORK)/bist_wrong_index \
 	  > $(NETSIM_WORK)/bist_wrong_index.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL stuck macro 7 .*first_fail 8$$' $(NETSIM_WORK)/bist_wrong_index.out
 
 # Four-state reset in Icarus: no control output unknown after rst_n
 reset-check:
-	python3 tb/netlist/reset_check.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/reset
+	python3 tb/netlist/reset_check.py --netlist $(NETSIM_NETLIST) --macros $(words $(NETSIM_MACROS)) \
+	  --top $(CHIP) --work $(NETSIM_WORK)/reset
 
 reset-check-fails:
 	mkdir -p $(NETSIM_WORK)
 	python3 tests/cases/reset_check/tie_reset.py --netlist $(NETSIM_NETLIST) --out $(NETSIM_WORK)/tied_reset.v
-	python3 tb/netlist/reset_check.py --netlist $(NETSIM_WORK)/tied_reset.v --work $(NETSIM_WORK)/reset_tied \
+	python3 tb/netlist/reset_check.py --netlist $(NETSIM_WORK)/tied_reset.v --top $(CHIP) --work $(NETSIM_WORK)/reset_tied \
 	  > $(NETSIM_WORK)/reset_tied.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL during rst_n' $(NETSIM_WORK)/reset_tied.out
 
@@ -507,7 +528,7 @@ reset-check-fails:
 # Chains are traced on the stitched global placement, or on CHAINS_DB
 CHAINS_DB  ?= $(PLACED_DB)
 CHAIN_MAP   = $(FLOW_RESULTS)/scan_chains.csv
-BROKEN_DB   = $(abspath $(BUILD))/doorway_pa/broken_chains.odb
+BROKEN_DB   = $(abspath $(BUILD))/$(CHIP)/broken_chains.odb
 
 check-chains: gpl
 	openroad -python -exit flow/check_chains.py --db $(CHAINS_DB)
@@ -521,7 +542,7 @@ check-chains-fails: gpl
 	  ! openroad -python -exit flow/check_chains.py --db $(BROKEN_DB) &&) true
 
 clean-flow:
-	rm -rf $(FLOW_WORK) $(abspath $(BUILD))/doorway_pa
+	rm -rf $(FLOW_WORK) $(abspath $(BUILD))/$(CHIP)
 
 # --------------------------------------------------------------------------
 # Pinout and chain map for the test house
@@ -541,7 +562,7 @@ DOC_WORK          = $(abspath $(BUILD))/doc_checks
 in_build = $(patsubst $(abspath $(RECORD_BUILD))/%,build/%,$(abspath $(1)))
 
 pinout:
-	openroad -python -exit flow/pinout.py --db $(RECORD_DB) --out doc/pinout.rst \
+	openroad -python -exit flow/pinout.py --db $(RECORD_DB) --out doc/pinout$(SUFFIX).rst \
 	  --label "$(call in_build,$(RECORD_DB))$(if $(RECORD_RUN), of run $(RECORD_RUN))"
 
 # A pad missing from the database, and a pad missing from the pad order
@@ -561,7 +582,7 @@ pinout-fails:
 	  $(DOC_WORK)/pinout_order.out
 
 chain-map:
-	python3 flow/chain_map.py --map $(RECORD_CHAIN_MAP) --out doc/chain_map.rst \
+	python3 flow/chain_map.py --map $(RECORD_CHAIN_MAP) --out doc/chain_map$(SUFFIX).rst \
 	  --label $(call in_build,$(RECORD_CHAIN_MAP)) $(if $(RECORD_RUN),--run $(RECORD_RUN))
 
 # A lockup latch one place late in chain 0
@@ -595,7 +616,7 @@ own-checks:
 # checks. Both run even when the first fails, and the target fails if
 # either did.
 signoff: eco views
-	signoff run signoff/doorway_pa.toml --record -j $(SIGNOFF_JOBS); echo $$? > $(abspath $(BUILD))/signoff.status
+	signoff run signoff/$(CHIP).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(abspath $(BUILD))/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(abspath $(BUILD))/own_checks.status
 	test "$$(cat $(abspath $(BUILD))/signoff.status)" = 0
 	test "$$(cat $(abspath $(BUILD))/own_checks.status)" = 0
@@ -604,16 +625,18 @@ signoff: eco views
 # Reference model, bench and sign-off
 # ==========================================================================
 
-SIGNOFF   = signoff run signoff/doorway_pa.toml
+SIGNOFF   = signoff run signoff/$(CHIP).toml
 CI_OUT    = $(abspath $(BUILD))/signoff-ci
 
 .PHONY: cases cases-check bench mutants early ci
 
 cases:
 	python3 model/make_cases.py --out tests/cases
+	python3 model/make_cases.py --directions 16 --out tests/cases/d16
 
 cases-check:
-	python3 model/make_cases.py --check
+	python3 model/make_cases.py --check --out tests/cases
+	python3 model/make_cases.py --check --directions 16 --out tests/cases/d16
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(CI_OUT)/bench
@@ -663,8 +686,26 @@ lane-bench-fails:
 	$(LANE_WORK)/no_saturation/lane_tb $(LANE_RUN) > $(LANE_WORK)/no_saturation.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^LANE FAIL area sums ' $(LANE_WORK)/no_saturation.out
 
-# The continuous-integration set: cases, bench with mutants, the lane
-# testbench and its twin, the flow through global placement, its early
-# sign-off, the floorplan and the scan chain checks
-ci: cases-check mutants lane-bench lane-bench-fails early check-floorplan check-floorplan-fails \
+# The continuous-integration set of the 12-direction chip: cases, bench
+# with mutants, the lane testbench and its twin, the flow through global
+# placement, its early sign-off, the floorplan and the scan chain checks
+.PHONY: ci-12 ci-d16
+
+ci-12: cases-check mutants lane-bench lane-bench-fails early check-floorplan check-floorplan-fails \
     check-gpl-fails check-chains check-chains-fails
+
+# The derivative's bench, early sign-off on its global placement, and its
+# floorplan and chain checks
+ci-d16:
+	$(MAKE) --no-print-directory DIRECTIONS=16 bench early check-floorplan check-chains
+
+# Both sets side by side, the derivative's output after the other's
+CI_D16_LOG = $(abspath build)/ci_d16.log
+
+ci:
+	mkdir -p $(dir $(CI_D16_LOG))
+	$(MAKE) --no-print-directory ci-d16 > $(CI_D16_LOG) 2>&1 & derivative=$$!; \
+	  $(MAKE) --no-print-directory ci-12; main=$$?; \
+	  wait $$derivative; derivative_status=$$?; \
+	  cat $(CI_D16_LOG); echo "ci-12 exit $$main, ci-d16 exit $$derivative_status"; \
+	  test $$main -eq 0 && test $$derivative_status -eq 0

@@ -15,7 +15,9 @@ against its budgets. Each finding below was shown with a failing case. A
 second reading of the plan added rows S1 to S5. Row L1 was added when the
 accumulator lanes' loop logic was rebuilt after a sign-off timing report,
 and was checked against the budgets of the specification's section 8.2 in
-the same way. The table gives the fix that
+the same way. Rows D1 to D5 are the review of the 16-direction derivative
+``doorway_pa_d16`` (specification, section 12), read against the
+requirements across the whole design. The table gives the fix that
 the specification now holds and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -181,3 +183,59 @@ The findings, their fixes and their cover are listed in this table.
        ``accumulator`` (back-to-back updates and merges of one label, stale
        records after ``SOFT_RESET``), ``merge``, ``labels``; sign-off slack
        and the loop report of the release run
+   * - D1
+     - high
+     - The derivative's middle bank row keeps the orientation, channel and
+       lane placement with which ``g_bank[3]`` had 0.072 ns of loop slack
+       before the timing ECO and 0.271 ns after it (runs r24 and r25), and
+       nothing in the plan recovers the 0.23 ns that 0.3 ns before the ECO
+       needs.
+     - The cause was read from that path and from the placement: the read
+       data reached the lane through a buf_2 on 221 fF and the select drove
+       190 fF, because 82% of the lane's cells lay more than 120 um from
+       the bank's pin edge, south of a bank whose third row left the core
+       free. Each lane is held to a placement region in front of its own
+       bank's pins, and the band is sized from the 16-direction lanes.
+     - loop report of every bank at placement, on the flow's database
+       before the ECO and on the database of record, in the derivative's
+       run records; sign-off slack
+   * - D2
+     - medium
+     - Built as a level of the release chip, the derivative's open items
+       would leave release 1.1 unsigned although nothing in it changed, and
+       a new IDCODE edits the frozen TAP.
+     - The derivative is a second chip with its own sign-off
+       (``make signoff DIRECTIONS=16``), and ``make signoff`` stays the
+       12-direction chip's. The IDCODE part number follows ``DIRECTIONS``,
+       so the 12-direction chip keeps 0x1D0A0001 and its synthesized
+       netlist.
+     - hash of the 12-direction synthesized netlist against release 1.1's;
+       every bench run reads the IDCODE of the chip it runs on
+   * - D3
+     - medium
+     - Both chips would write GDS, LEF and Liberty cells named
+       ``doorway_pa`` with different outlines, which collide in one library
+       or on one shuttle.
+     - The derivative's netlist, GDS top cell and views are named
+       ``doorway_pa_d16``. Ports, pads, clocks, modes and constraints keep
+       their names.
+     - ``make views-check DIRECTIONS=16`` with that cell name; the GDS top
+       cell checked by the GDS finishing step
+   * - D4
+     - low
+     - The BIST-run drop was scaled by power alone (1.3%). With the 19%
+       deeper core it is about 1.56% on VSS at 1.25 times the power, with
+       0.44 points of margin.
+     - The specification quotes about 1.6%, and the BIST-run drop is
+       computed on the first placed grid.
+     - ``make ir-bist`` on the derivative's placed and final databases
+   * - D5
+     - low
+     - The core depth was rounded up (452 rows, 52.95% at the estimate)
+       where release 1.1 rounds down, and the outline's headroom was quoted
+       as 2.8%.
+     - The floorplan rounds the core height down to whole rows, which at the
+       estimate gives 451 rows, 1704.78 um and a die of 8,456,257 um2, with
+       2.5% of headroom under the outline limit.
+     - floorplan script's printed outline and ``make utilization`` on the
+       derivative's final database

@@ -14,13 +14,6 @@ from concurrent.futures import ThreadPoolExecutor
 FLOW    = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("slow", "typ", "fast")
 MODES   = ("func", "bist", "shift", "capture")
-TOP     = "doorway_pa"
-
-VIEWS = ([("gds", "doorway_pa.gds"), ("lef", "doorway_pa.lef"), ("netlist", "doorway_pa.v")]
-         + [("liberty " + corner, "doorway_pa_%s.lib" % corner) for corner in CORNERS]
-         + [("spef " + corner, "doorway_pa_%s.spef" % corner) for corner in CORNERS]
-         + [("sdc " + mode, "doorway_pa_%s.sdc" % mode) for mode in MODES])
-FILES = dict(VIEWS)
 
 # GDS layers of the seal ring and of fill (datatype 22)
 EDGESEAL = (39, 0)
@@ -41,8 +34,16 @@ RESULTS_OUTPUTS = ["res_clk", "res_valid"] + ["res_data[%d]" % bit for bit in ra
 RESULTS_CHECKS  = {"res_ready": ("setup_rising", "hold_rising")}
 
 
-def label(view):
-    return "%s %s" % (view, FILES[view])
+def view_files(top):
+    """Every view of the chip named top, with its file name."""
+    return ([("gds", top + ".gds"), ("lef", top + ".lef"), ("netlist", top + ".v")]
+            + [("liberty " + corner, "%s_%s.lib" % (top, corner)) for corner in CORNERS]
+            + [("spef " + corner, "%s_%s.spef" % (top, corner)) for corner in CORNERS]
+            + [("sdc " + mode, "%s_%s.sdc" % (top, mode)) for mode in MODES])
+
+
+def label(arguments, view):
+    return "%s %s" % (view, arguments.files[view])
 
 
 # --------------------------------------------------------------------------
@@ -53,11 +54,12 @@ def read_gds(arguments, log):
     """KLayout: one top cell, with seal ring and fill shapes below it."""
     import klayout.db as db
 
+    gds = label(arguments, "gds")
     layout = db.Layout()
-    layout.read(os.path.join(arguments.views, FILES["gds"]))
+    layout.read(os.path.join(arguments.views, arguments.files["gds"]))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [TOP]:
-        return ["VIEWS FAIL %s: top cells %s, not %s alone" % (label("gds"), " ".join(tops) or "none", TOP)], 0
+    if tops != [arguments.top]:
+        return ["VIEWS FAIL %s: top cells %s, not %s alone" % (gds, " ".join(tops) or "none", arguments.top)], 0
     top = layout.top_cell()
 
     def has_shapes(layer, datatype):
@@ -69,27 +71,28 @@ def read_gds(arguments, log):
     box = top.dbbox()
     size = "%.1f x %.1f um" % (box.width(), box.height())
     if not has_shapes(*EDGESEAL):
-        return ["VIEWS FAIL %s: no seal ring shapes on %d/%d" % ((label("gds"),) + EDGESEAL)], 0
+        return ["VIEWS FAIL %s: no seal ring shapes on %d/%d" % ((gds,) + EDGESEAL)], 0
     if not fill_layers:
-        return ["VIEWS FAIL %s: no fill shapes on datatype %d" % (label("gds"), FILL)], 0
+        return ["VIEWS FAIL %s: no fill shapes on datatype %d" % (gds, FILL)], 0
     return ["VIEWS PASS %s: top cell %s, %s, seal ring on %d/%d and fill on %d layers"
-            % ((label("gds"), TOP, size) + EDGESEAL + (len(fill_layers),))], 0
+            % ((gds, arguments.top, size) + EDGESEAL + (len(fill_layers),))], 0
 
 
 def read_netlist(arguments, log):
     """Yosys: every instance's cell defined by the kit's Liberty, and its pins."""
     libraries = " ".join(os.path.join(KIT_LIBS, library) for library in NETLIST_LIBS)
     script = ("read_liberty -lib %s; read_verilog %s; hierarchy -check -top %s; stat"
-              % (libraries, os.path.join(arguments.views, FILES["netlist"]), TOP))
+              % (libraries, os.path.join(arguments.views, arguments.files["netlist"]), arguments.top))
     output, status = run(["yosys", "-p", script], {}, log)
     problems = [line.strip() for line in output.splitlines() if re.match(r"\s*(ERROR|Warning)", line)]
     cells = re.findall(r"^\s+([0-9]+) cells$", output, re.M)
+    netlist = label(arguments, "netlist")
     if problems:
-        return ["VIEWS FAIL %s: %s" % (label("netlist"), problems[0])], status
+        return ["VIEWS FAIL %s: %s" % (netlist, problems[0])], status
     if not cells:
-        return ["VIEWS FAIL %s: no cell count from Yosys" % label("netlist")], status
+        return ["VIEWS FAIL %s: no cell count from Yosys" % netlist], status
     return ["VIEWS PASS %s: Yosys hierarchy check of %s on the kit's Liberty, %s cells"
-            % (label("netlist"), TOP, cells[-1])], status
+            % (netlist, arguments.top, cells[-1])], status
 
 
 def liberty_groups(path):
@@ -186,7 +189,8 @@ def tcl_reader(script, tool, environment):
     """An OpenROAD or OpenSTA reader, which prints its own verdict lines."""
     def read(arguments, log):
         output, status = run([tool, "-no_splash", "-exit", os.path.join(FLOW, script)],
-                             dict(environment, VIEWS_DIR=arguments.views, TECH_LEF=arguments.tech_lef), log)
+                             dict(environment, VIEWS_DIR=arguments.views, VIEWS_TOP=arguments.top,
+                                  TECH_LEF=arguments.tech_lef), log)
         return [line for line in output.splitlines() if line.startswith("VIEWS ")], status
     return read
 
@@ -204,32 +208,34 @@ READERS = ([("gds", ["gds"], [], read_gds),
 def judge(reader, arguments):
     """Verdict lines for the views of one reader."""
     name, views, needs, read = reader
-    missing = [view for view in views + needs if not present(os.path.join(arguments.views, FILES[view]))]
+    missing = [view for view in views + needs if not present(os.path.join(arguments.views, arguments.files[view]))]
     if missing:
-        return [(view, "VIEWS FAIL %s: %s" % (label(view), "missing" if view in missing else
-                                              "not read, %s missing" % FILES[missing[0]])) for view in views]
+        return [(view, "VIEWS FAIL %s: %s" % (label(arguments, view), "missing" if view in missing else
+                                              "not read, %s missing" % arguments.files[missing[0]]))
+                for view in views]
 
     log = os.path.join(arguments.views, "logs", "check_%s.log" % name)
     try:
         lines, status = read(arguments, log)
     except Exception as error:
-        return [(view, "VIEWS FAIL %s: reader stopped, %s" % (label(view), error)) for view in views]
+        return [(view, "VIEWS FAIL %s: reader stopped, %s" % (label(arguments, view), error)) for view in views]
 
     # A failing reader exits 1, which leaves its other views' passes standing
     explained = any(line.startswith("VIEWS FAIL") for line in lines)
     verdicts = []
     for view in views:
-        found = [line for line in lines if re.match(r"VIEWS (PASS|FAIL) %s:" % re.escape(label(view)), line)]
+        name = label(arguments, view)
+        found = [line for line in lines if re.match(r"VIEWS (PASS|FAIL) %s:" % re.escape(name), line)]
         if len(found) != 1:
             line = ("VIEWS FAIL %s: %d verdicts from the reader, which exited %d, see %s"
-                    % (label(view), len(found), status, log))
+                    % (name, len(found), status, log))
         elif found[0].startswith("VIEWS PASS") and status != 0 and not explained:
-            line = "VIEWS FAIL %s: reader exited %d, see %s" % (label(view), status, log)
+            line = "VIEWS FAIL %s: reader exited %d, see %s" % (name, status, log)
         else:
             line = found[0]
         if view.startswith("liberty ") and line.startswith("VIEWS PASS"):
-            problem, summary = results_arcs(os.path.join(arguments.views, FILES[view]))
-            line = ("VIEWS FAIL %s: %s" % (label(view), problem) if problem
+            problem, summary = results_arcs(os.path.join(arguments.views, arguments.files[view]))
+            line = ("VIEWS FAIL %s: %s" % (name, problem) if problem
                     else "%s, %s" % (line, summary))
         verdicts.append((view, line))
     return verdicts
@@ -244,9 +250,12 @@ def main():
     parser = argparse.ArgumentParser(description="read every hand-off view once by a tool that uses it")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for the abstract")
+    parser.add_argument("--top", default="doorway_pa", help="chip name of every view")
     parser.add_argument("--jobs", type=int, default=3, help="readers at a time")
     arguments = parser.parse_args()
     arguments.views = os.path.abspath(arguments.views)
+    views = view_files(arguments.top)
+    arguments.files = dict(views)
     os.makedirs(os.path.join(arguments.views, "logs"), exist_ok=True)
 
     start = time.time()
@@ -254,14 +263,14 @@ def main():
         results = list(pool.map(lambda reader: judge(reader, arguments), READERS))
     verdicts = dict(verdict for lines in results for verdict in lines)
 
-    for view, _ in VIEWS:
+    for view, _ in views:
         print(verdicts[view])
-    failed = [view for view, _ in VIEWS if not verdicts[view].startswith("VIEWS PASS")]
+    failed = [view for view, _ in views if not verdicts[view].startswith("VIEWS PASS")]
     seconds = time.time() - start
     if failed:
-        print("VIEWS FAIL %d of %d views, read in %.0f s" % (len(failed), len(VIEWS), seconds))
+        print("VIEWS FAIL %d of %d views, read in %.0f s" % (len(failed), len(views), seconds))
         return 1
-    print("VIEWS PASS %d of %d views read in %.0f s" % (len(VIEWS), len(VIEWS), seconds))
+    print("VIEWS PASS %d of %d views read in %.0f s" % (len(views), len(views), seconds))
     return 0
 
 

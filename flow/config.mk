@@ -17,8 +17,14 @@ export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE          ?= $(FLOW_DIR)/constraints/func.sdc
 
-# DIRECTIONS=18 builds the wide variant in a build folder of its own
-ifneq ($(DIRECTIONS),)
+# DIRECTIONS=16 is the derivative doorway_pa_d16, which the define selects.
+# Another value builds a variant of doorway_pa in a folder of its own.
+ifeq ($(DIRECTIONS),16)
+export DESIGN_NAME     = doorway_pa_d16
+export DESIGN_NICKNAME = doorway_pa_d16
+export VERILOG_DEFINES = -D DOORWAY_PA_D16
+export LANE_BANDS      = 1
+else ifneq ($(DIRECTIONS),)
 export VERILOG_TOP_PARAMS = DIRECTIONS $(DIRECTIONS)
 export FLOW_VARIANT       = d$(DIRECTIONS)
 endif
@@ -76,7 +82,7 @@ export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 
 export TARGET_UTILIZATION = 0.53
-export DIE_AREA_LIMIT     = 7518000
+export DIE_AREA_LIMIT     = $(if $(filter 16,$(DIRECTIONS)),8560000,7518000)
 export DONT_BUFFER_PORTS  = 1
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

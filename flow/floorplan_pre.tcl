@@ -11,7 +11,8 @@
 #               = 3523 - 2 (140 + 180 + 27)                      = 2828 um
 #   cell area   = (synthesized cells with scan flops - synthesis buffers)
 #                 x (1 + tree and repair growth)
-#   core height = (cell area + macro area) / utilization / core width
+#   core height = (cell area + macro area) / utilization / core width,
+#                 rounded down to whole rows
 #
 # Tree, repair and ECO growth is taken as 25%, as measured on the
 # release 1.1 database (r21). The outline was fixed at RTL freeze at a
@@ -102,7 +103,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 set growth      1.25
 set final_cells [expr {$cell_area * $growth}]
 set core_area   [expr {($final_cells + $macro_area) / $::env(TARGET_UTILIZATION)}]
-set core_height [expr {ceil($core_area / $core_width / $row_unit) * $row_unit}]
+set core_height [expr {floor($core_area / $core_width / $row_unit) * $row_unit}]
 
 set height_limit [expr {$::env(DIE_AREA_LIMIT) / $die_width - 2 * $core_y}]
 set height_limit [expr {floor($height_limit / $row_unit + 1e-6) * $row_unit}]

@@ -8,8 +8,6 @@ import time
 
 import pya
 
-TOP = "doorway_pa"
-
 # --------------------------------------------------------------------------
 # Layers
 # --------------------------------------------------------------------------
@@ -108,8 +106,9 @@ TRANS_CLEARANCE = {"Metal": 1.0, "TopMetal": 4.9}
 
 # Run as klayout -n sg13g2 -zz with KLAYOUT_PATH at the kit's klayout
 # folder, or the kit's SG13_dev cell library is not loaded.
-input_path  = globals().get("input", "build/orfs/results/ihp-sg13g2/doorway_pa/base/6_final.gds")
-output_path = globals().get("output", "build/doorway_pa/base/doorway_pa.gds")
+TOP         = globals().get("top", "doorway_pa")
+input_path  = globals().get("input", f"build/orfs/results/ihp-sg13g2/{TOP}/base/6_final.gds")
+output_path = globals().get("output", f"build/{TOP}/base/{TOP}.gds")
 
 started = time.time()
 

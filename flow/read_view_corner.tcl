@@ -14,12 +14,12 @@ read_kit_libraries $corner
 # --------------------------------------------------------------------------
 
 set problems [quiet_read {
-  read_verilog $views/doorway_pa.v
-  link_design doorway_pa
+  read_verilog $views/$top.v
+  link_design $top
 }]
 if {[llength $problems]} {
-  verdict "liberty $corner doorway_pa_$corner.lib" 0 "not read, the netlist does not link: [lindex $problems 0]"
-  verdict "spef $corner doorway_pa_$corner.spef" 0 "not read, the netlist does not link: [lindex $problems 0]"
+  verdict "liberty $corner ${top}_$corner.lib" 0 "not read, the netlist does not link: [lindex $problems 0]"
+  verdict "spef $corner ${top}_$corner.spef" 0 "not read, the netlist does not link: [lindex $problems 0]"
   exit 1
 }
 
@@ -32,17 +32,17 @@ foreach port [get_ports *] {
 # Timing model
 # --------------------------------------------------------------------------
 
-set view "liberty $corner doorway_pa_$corner.lib"
-set problems [quiet_read {read_liberty $views/doorway_pa_$corner.lib}]
-set model [get_lib_cells -quiet doorway_pa_$corner/doorway_pa]
+set view "liberty $corner ${top}_$corner.lib"
+set problems [quiet_read {read_liberty $views/${top}_$corner.lib}]
+set model [get_lib_cells -quiet ${top}_$corner/$top]
 if {[llength $problems]} {
   verdict $view 0 [lindex $problems 0]
 } elseif {[llength $model] == 0} {
-  verdict $view 0 "no cell doorway_pa in library doorway_pa_$corner"
+  verdict $view 0 "no cell $top in library ${top}_$corner"
 } else {
   set missing {}
   foreach port $ports {
-    if {[llength [get_lib_pins -quiet doorway_pa_$corner/doorway_pa/$port]] == 0} {
+    if {[llength [get_lib_pins -quiet ${top}_$corner/$top/$port]] == 0} {
       lappend missing $port
     }
   }
@@ -50,9 +50,9 @@ if {[llength $problems]} {
   if {[llength $missing]} {
     verdict $view 0 "[llength $missing] netlist ports without a pin, [lindex $missing 0] first"
   } elseif {$arcs == 0} {
-    verdict $view 0 "cell doorway_pa has no timing arcs"
+    verdict $view 0 "cell $top has no timing arcs"
   } else {
-    verdict $view 1 "cell doorway_pa with a pin for each of the netlist's [llength $ports] ports, $arcs timing arcs"
+    verdict $view 1 "cell $top with a pin for each of the netlist's [llength $ports] ports, $arcs timing arcs"
   }
 }
 
@@ -60,8 +60,8 @@ if {[llength $problems]} {
 # Parasitics
 # --------------------------------------------------------------------------
 
-set view "spef $corner doorway_pa_$corner.spef"
-set problems [quiet_read {read_spef $views/doorway_pa_$corner.spef}]
+set view "spef $corner ${top}_$corner.spef"
+set problems [quiet_read {read_spef $views/${top}_$corner.spef}]
 if {[llength $problems]} {
   verdict $view 0 [lindex $problems 0]
   exit 1
@@ -123,12 +123,19 @@ foreach line [split $report "\n"] {
   }
 }
 
+# read_spef does not compare *DESIGN with the linked design, so it is
+# compared here
+set spef_design      "none"
 set capacitance_unit "unknown"
-set spef [open $views/doorway_pa_$corner.spef r]
-while {[gets $spef line] >= 0 && ![regexp {^\*C_UNIT (.*)$} $line match capacitance_unit]} {}
+set spef [open $views/${top}_$corner.spef r]
+while {[gets $spef line] >= 0 && ![regexp {^\*C_UNIT (.*)$} $line match capacitance_unit]} {
+  regexp {^\*DESIGN "(.*)"$} $line match spef_design
+}
 close $spef
 
-if {[llength $unexpected]} {
+if {$spef_design ne $top} {
+  verdict $view 0 "design $spef_design, not $top"
+} elseif {[llength $unexpected]} {
   verdict $view 0 "[llength $unexpected] drivers unannotated on nets with wires, [lindex $unexpected 0] first"
 } elseif {$floating + [llength $loadless] + $pad_nets != $unannotated} {
   verdict $view 0 "$unannotated drivers unannotated, [expr {$floating + [llength $loadless] + $pad_nets}] of them understood"

@@ -4,18 +4,18 @@
 
 source [file join [file dirname [info script]] views_common.tcl]
 
-set view "lef doorway_pa.lef"
+set view "lef $top.lef"
 
 read_lef $::env(TECH_LEF)
 
-set problems [quiet_read {read_lef $::env(VIEWS_DIR)/doorway_pa.lef}]
-set macro [[ord::get_db] findMaster doorway_pa]
+set problems [quiet_read {read_lef $::env(VIEWS_DIR)/$top.lef}]
+set macro [[ord::get_db] findMaster $top]
 if {[llength $problems]} {
   verdict $view 0 [lindex $problems 0]
   exit 1
 }
 if {$macro eq "NULL"} {
-  verdict $view 0 "no macro doorway_pa"
+  verdict $view 0 "no macro $top"
   exit 1
 }
 
@@ -38,8 +38,8 @@ set size [format "%.1f x %.1f um" [expr {[$macro getWidth] / double($microns)}] 
 if {[llength $unshaped]} {
   verdict $view 0 "[llength $unshaped] pins without a shape, [lindex $unshaped 0] first"
 } elseif {$signals == 0} {
-  verdict $view 0 "macro doorway_pa has no signal pins"
+  verdict $view 0 "macro $top has no signal pins"
 } else {
-  verdict $view 1 "macro doorway_pa of class [$macro getType], $size, $signals signal and $supplies supply pins"
+  verdict $view 1 "macro $top of class [$macro getType], $size, $signals signal and $supplies supply pins"
 }
 exit $::failed

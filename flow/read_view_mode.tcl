@@ -6,20 +6,20 @@ source [file join [file dirname [info script]] views_common.tcl]
 
 set mode  $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
-set view  "sdc $mode doorway_pa_$mode.sdc"
+set view  "sdc $mode ${top}_$mode.sdc"
 
 read_kit_libraries typ
 
 set problems [quiet_read {
-  read_verilog $views/doorway_pa.v
-  link_design doorway_pa
+  read_verilog $views/$top.v
+  link_design $top
 }]
 if {[llength $problems]} {
   verdict $view 0 "not read, the netlist does not link: [lindex $problems 0]"
   exit 1
 }
 
-set problems [quiet_read {read_sdc $views/doorway_pa_$mode.sdc}]
+set problems [quiet_read {read_sdc $views/${top}_$mode.sdc}]
 if {[llength $problems]} {
   verdict $view 0 [lindex $problems 0]
   exit 1

@@ -3,10 +3,18 @@
 # ==========================================================================
 
 # LOOP_DB is the routed database and LOOP_SPEF its slow-corner SPEF with
-# sign-off's scaling (make views writes it).
-foreach name {LOOP_DB LOOP_SPEF} {
-  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-    puts "LOOPS ERROR $name names no file"
+# sign-off's scaling (make views writes it). A placed database is given
+# without LOOP_SPEF and is judged on the wire parasitics that the flow's
+# repair sees (set_rc.tcl), with ideal clocks.
+if {![info exists ::env(LOOP_DB)] || ![file isfile $::env(LOOP_DB)]} {
+  puts "LOOPS ERROR LOOP_DB names no file"
+  exit 2
+}
+set spef ""
+if {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""} {
+  set spef $::env(LOOP_SPEF)
+  if {![file isfile $spef]} {
+    puts "LOOPS ERROR LOOP_SPEF names no file"
     exit 2
   }
 }
@@ -20,8 +28,13 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist R
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_sdc [file join [file dirname [info script]] constraints func.sdc]
-set_propagated_clock [all_clocks]
-read_spef $::env(LOOP_SPEF)
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  source [file join [file dirname [info script]] set_rc.tcl]
+  estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Loops from a macro's read data back into the same macro

@@ -1,6 +1,21 @@
 # ==========================================================================
-# views_common.tcl : kit libraries, verdicts and quiet reads for views
+# views_common.tcl : chip name, kit libraries and readers for views
 # ==========================================================================
+
+# Chip name of every view file, library and cell
+set top [expr {[info exists ::env(VIEWS_TOP)] ? $::env(VIEWS_TOP) : "doorway_pa"}]
+
+# The database must hold the chip that the views are named after, because
+# the writers take the cell name from the database and the file name from
+# VIEWS_TOP
+proc read_views_db {} {
+  read_db $::env(VIEWS_DB)
+  set block_name [[ord::get_db_block] getName]
+  if {$block_name ne $::top} {
+    puts "ERROR: $::env(VIEWS_DB) holds $block_name, not $::top"
+    exit 1
+  }
+}
 
 # Kit libraries of one corner, the pads' and SRAMs' of the same conditions
 proc read_kit_libraries {corner} {

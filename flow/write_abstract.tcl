@@ -2,11 +2,13 @@
 # write_abstract.tcl : abstract and netlist of the final chip
 # ==========================================================================
 
+source [file join [file dirname [info script]] views_common.tcl]
+
 set views $::env(VIEWS_DIR)
 
-read_db $::env(VIEWS_DB)
+read_views_db
 
-write_abstract_lef -bloat_occupied_layers $views/doorway_pa.lef
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
 # Physical-only cells stay out of the netlist: fill and decap cells, pad
 # fillers, corners and bond pads. Antenna diodes stay in, because they
@@ -19,4 +21,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $views/doorway_pa.v
+write_verilog -remove_cells $physical $views/$top.v

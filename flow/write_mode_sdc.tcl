@@ -10,8 +10,8 @@ set mode $::env(VIEW_MODE)
 source [file join [file dirname [info script]] views_common.tcl]
 read_kit_libraries typ
 
-read_db $::env(VIEWS_DB)
+read_views_db
 
 read_sdc [file join [file dirname [info script]] constraints $mode.sdc]
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(VIEWS_DIR)/doorway_pa_$mode.sdc
+write_sdc -no_timestamp $::env(VIEWS_DIR)/${top}_$mode.sdc

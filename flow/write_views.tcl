@@ -10,7 +10,7 @@ set views  $::env(VIEWS_DIR)
 source [file join [file dirname [info script]] views_common.tcl]
 read_kit_libraries $corner
 
-read_db $::env(VIEWS_DB)
+read_views_db
 
 # The routed chip's clocks are propagated in every view
 read_sdc [file join [file dirname [info script]] constraints func.sdc]
@@ -24,8 +24,8 @@ set_propagated_clock [all_clocks]
 # capacitance times 1.12 and the fast corner times 0.88, as sign-off does,
 # through the SPEF's capacitance unit.
 set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set nominal_spef $views/doorway_pa_${corner}_nominal.spef
-set corner_spef  $views/doorway_pa_$corner.spef
+set nominal_spef $views/${top}_${corner}_nominal.spef
+set corner_spef  $views/${top}_$corner.spef
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -56,8 +56,8 @@ report_worst_slack -min
 # taken out, because it would give that output arcs from itself, which
 # Liberty readers reject.
 delete_generated_clock [get_clocks res_clk]
-set plain_model $views/doorway_pa_${corner}_plain.lib
-write_timing_model -library_name doorway_pa_$corner $plain_model
+set plain_model $views/${top}_${corner}_plain.lib
+write_timing_model -library_name ${top}_$corner $plain_model
 
 # --------------------------------------------------------------------------
 # Results port arcs
@@ -74,8 +74,8 @@ create_generated_clock -name res_clk_div -add -master_clock clk -source [get_por
 set_sense -type clock -stop_propagation -clocks [get_clocks res_clk_div] [get_pins u_pad_clk/p2c]
 set_propagated_clock [get_clocks res_clk_div]
 
-set results_model $views/doorway_pa_${corner}_results.lib
-write_timing_model -library_name doorway_pa_$corner $results_model
+set results_model $views/${top}_${corner}_results.lib
+write_timing_model -library_name ${top}_$corner $results_model
 
 # Index of the brace that closes the group opened at or after start
 proc group_end {text start} {
@@ -147,6 +147,6 @@ foreach pin $results_pins {
   set text [string replace $text $start [group_end $text $start] $replacement]
 }
 
-set output [open $views/doorway_pa_$corner.lib w]
+set output [open $views/${top}_$corner.lib w]
 puts -nonewline $output $text
 close $output
