@@ -1194,3 +1194,139 @@ The macros at D = 12 are listed below with their areas.
      - 11
      -
      - 919,551
+
+12 Derivative with 16 directions
+================================
+
+12.1 Identity
+-------------
+
+``doorway_pa_d16`` is the chip built at D = 16 from the same sources, with
+eight projection banks, the area bank and 13 macros. The define
+``DOORWAY_PA_D16`` selects it: the top module then takes that name and D
+defaults to 16. Ports, pads, clocks, modes and constraints keep the names of
+``doorway_pa``, and its netlist, GDS top cell, LEF, Liberty and every other
+view are named ``doorway_pa_d16``, so both chips can stand in one library.
+It is built with ``make DIRECTIONS=16`` in a build folder of its own and
+signed off with ``make signoff DIRECTIONS=16``.
+
+The two chips differ only where a value follows D, as listed below.
+
+.. list-table:: Values that differ between the two chips
+   :header-rows: 1
+
+   * - Quantity
+     - ``doorway_pa``
+     - ``doorway_pa_d16``
+   * - ID register
+     - 0xD0A5010C
+     - 0xD0A50110
+   * - IDCODE
+     - 0x1D0A0001
+     - 0x1D0A4001
+   * - SRAM macros
+     - 11
+     - 13
+   * - BIST status register
+     - 17 bits
+     - 19 bits
+   * - Record length, bus transfers
+     - 28
+     - 36
+
+The IDCODE part number is 0xD0A0 plus D - 12, so the TAP of each build
+reports its own.
+
+12.2 Size
+---------
+
+Synthesis of the derivative gave the figures below, with those of the
+12-direction chip from the same flow. Logic cells exclude pads, macros,
+tie cells and the buffers that ABC leaves, which the floorplan removes.
+
+.. list-table:: Synthesis at D = 16 and D = 12
+   :header-rows: 1
+
+   * - D
+     - Logic cells
+     - Flip-flops
+     - Cell area (um2)
+     - Macros
+   * - 16
+     - 59,636
+     - 9,567
+     - 1,171,945
+     - 13
+   * - 12
+     - 49,344
+     - 8,290
+     - 993,758
+     - 11
+
+The derivative has 1.21 times the logic cells of the 12-direction chip,
+and its cell area is 0.8% above the 1.163 mm2 estimated from the first
+synthesis. The count is above the planned 31,000 cells, by 92%. No
+function was cut to reach a size.
+
+12.3 Die and core
+-----------------
+
+The south edge is that of ``doorway_pa``, so the die and core keep their
+widths (section 9.1). The core height follows the same formula, rounded
+down to whole rows::
+
+    A_cells      = 1,171,945 um2
+    A_macros     = 9 x 93,181 + 28,127 + 3 x 79,720     = 1,105,912 um2
+    core height  = (1.25 x 1,171,945 + 1,105,912) / 0.53 / 2828.64
+                 = 1714.84 um, rounded down to 453 rows = 1712.34 um
+    die height   = 1712.34 + 2 x 347.76                  = 2407.86 um
+    die area     = 3523.00 x 2407.86                      = 8,482,891 um2
+
+The outline limit for the derivative is a die area of 8,560,000 um2, which
+holds a core of up to 1731.24 um.
+
+12.4 Macros
+-----------
+
+The nine banks stand in three full rows of three, with the same gaps and
+side margins as the 12-direction chip. The placement is given in the
+table below.
+
+.. list-table:: Macro placement at D = 16
+   :header-rows: 1
+
+   * - Macros
+     - Lower-left corner (um)
+     - Orientation
+   * - ``proj_bank[0]``, ``proj_bank[1]``, ``proj_bank[2]``
+     - (392.16, 1939.14), (1368.96, 1939.14), (2345.76, 1939.14)
+     - R0
+   * - ``proj_bank[3]``, ``proj_bank[4]``, ``proj_bank[5]``
+     - (392.16, 1625.40), (1368.96, 1625.40), (2345.76, 1625.40)
+     - MX
+   * - ``proj_bank[6]``, ``area_bank``, ``proj_bank[7]``
+     - (392.16, 1493.10), (1368.96, 1493.10), (2345.76, 1493.10)
+     - R0
+   * - ``line_runs_a``, ``eq_table``, ``line_runs_b``
+     - (1206.24, 427.14), (1642.56, 427.14), (1899.36, 427.14)
+     - MX
+   * - ``hist_store``
+     - (2759.04, 427.14)
+     - MX
+
+The first two rows face each other across the lane channel (191.2 um),
+and the third row faces south onto the accumulator control and the
+projection unit. Each lane's band, 784.48 x 75.6 um in front of its own
+bank's pins, is sized from the largest lane at half density. The lanes are
+not fenced. After global placement each lane is mapped into its band, with
+the lane's spread in x and its cells' distances from the pin edge scaled
+onto the band, because global placement alone left up to 92% of a lane's
+cells in the second and third rows more than 120 um from its bank's pin
+edge, most of them south of the third row.
+
+12.5 Pads
+---------
+
+The pad order of every edge is that of ``doorway_pa``. The east and west
+edges are 276 um longer, and their pads are spread evenly along them. The
+bond-pad positions are given in ``doc/pinout_d16.rst``.

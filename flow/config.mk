@@ -23,7 +23,6 @@ ifeq ($(DIRECTIONS),16)
 export DESIGN_NAME     = doorway_pa_d16
 export DESIGN_NICKNAME = doorway_pa_d16
 export VERILOG_DEFINES = -D DOORWAY_PA_D16
-export LANE_BANDS      = 1
 else ifneq ($(DIRECTIONS),)
 export VERILOG_TOP_PARAMS = DIRECTIONS $(DIRECTIONS)
 export FLOW_VARIANT       = d$(DIRECTIONS)

@@ -68,12 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set bank_keys {}
-foreach entry $banks {
-  dict set bank_keys [lindex $entry 1] [lindex $entry 0]
-}
-dict set bank_keys $area_bank area
-
 set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
 lappend banks $area_bank
 set line_runs [lmap entry [lsort -integer -index 0 $line_runs] { lindex $entry 1 }]
@@ -201,6 +195,7 @@ for {set row 0} {$row < $row_count} {incr row} {
     set members [lreplace $members $area_index $area_index]
     set members [linsert $members [expr {[llength $members] / 2}] $area_bank]
   }
+
   set x [expr {$row_start + ($row_length - [llength $members]) * ($bank_width + $bank_gap) / 2}]
   set x [snap $x $site_unit $::core_lx]
 
@@ -211,13 +206,6 @@ for {set row 0} {$row < $row_count} {incr row} {
       soft_blockage [expr {$x - $bank_gap}] $y $x [expr {$y + $bank_height}]
     }
     place_sram $inst $x $y $orient
-
-    if {$orient == "R0"} {
-      set band_y [expr {$y - $::halo_pin - $lane_height}]
-    } else {
-      set band_y [expr {$y + $bank_height + $::halo_pin}]
-    }
-    dict set lane_bands $inst [list $x $band_y [expr {$x + $bank_width}] [expr {$band_y + $lane_height}] $orient]
 
     set x [snap [expr {$x + $bank_width + $bank_gap}] $site_unit $::core_lx]
   }
@@ -230,22 +218,6 @@ for {set row 0} {$row < $row_count} {incr row} {
 }
 
 set bank_bottom $y
-
-# --------------------------------------------------------------------------
-# Lane bands
-# --------------------------------------------------------------------------
-
-# With LANE_BANDS set, each lane's band is kept on the block for
-# lane_bands.tcl, which moves the lane into it after global placement.
-if {[info exists ::env(LANE_BANDS)] && $::env(LANE_BANDS)} {
-  dict for {inst band} $lane_bands {
-    set key [dict get $bank_keys $inst]
-    lassign $band lx ly ux uy
-    odb::dbStringProperty_create $block lane_band_$key $band
-    puts [format "Macro place: lane %s band %.1f %.1f %.1f %.1f, %d cells" \
-      $key $lx $ly $ux $uy [llength [dict get $lane_cells $key]]]
-  }
-}
 
 # --------------------------------------------------------------------------
 # Labeler memories, south-centre

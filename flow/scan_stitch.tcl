@@ -2,11 +2,6 @@
 # scan_stitch.tcl : placement-ordered scan chains with lockup latches
 # ==========================================================================
 
-# Lanes go into their bands first, since the chains follow the placement
-if {[info exists ::env(LANE_BANDS)] && $::env(LANE_BANDS)} {
-  source [file join [file dirname [info script]] lane_bands.tcl]
-}
-
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
