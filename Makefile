@@ -395,15 +395,19 @@ loop-report:
 	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(VIEWS_DIR)/$(CHIP)_slow.spef \
 	  openroad -exit -no_splash flow/report_loops.tcl
 
-# The same on the legal placement, before the tree, and on the flow's
-# routed database before the ECO, with the ECO's first extraction at the
-# slow corner's scale
+# The same on the legal placement, on the database with its tree and hold
+# repair, and on the flow's routed database before the ECO, with the
+# ECO's first extraction at the slow corner's scale
 FLOW_SLOW_SPEF = $(ECO_RESULTS)/flow_slow.spef
 
-.PHONY: loop-report-place loop-report-flow
+.PHONY: loop-report-place loop-report-tree loop-report-flow
 
 loop-report-place:
 	LOOP_DB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_splash flow/report_loops.tcl
+
+loop-report-tree:
+	LOOP_DB=$(FLOW_RESULTS)/4_cts.odb LOOP_TREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_splash flow/report_loops.tcl
 
 loop-report-flow: $(ECO_RESULTS)/nominal.spef

@@ -193,12 +193,19 @@ The findings, their fixes and their cover are listed in this table.
      - The cause was read from that path and from the placement: the read
        data reached the lane through a buf_2 on 221 fF and the select drove
        190 fF, because 82% of the lane's cells lay more than 120 um from
-       the bank's pin edge, south of a bank whose third row left the core
-       free. Each lane is held to a placement region in front of its own
-       bank's pins, and the band is sized from the 16-direction lanes.
-     - loop report of every bank at placement, on the flow's database
-       before the ECO and on the database of record, in the derivative's
-       run records; sign-off slack
+       the bank's pin edge, south of the third row. With the third row full
+       at 16, the second row's lanes still go south of it. Holding each
+       lane in a region in front of its bank's pins was tried and dropped:
+       the global placer diverges on regions (GPL-0305), the detailed
+       placer cannot legalize the other cells left in fenced bands
+       (DPL-0036), and lanes mapped into their bands after global placement
+       lost their register paths into the banks (-0.37 to -0.76 ns at the
+       tree). The lanes are placed as at 12, and the loops' margin rests on
+       the timing ECO. The aim of 0.3 ns before the ECO stays open for
+       ``g_bank[3]`` (0.139 ns at the tree, run r26).
+     - loop report of every bank at placement, at the tree, on the flow's
+       database before the ECO and on the database of record, in run r26;
+       sign-off slack
    * - D2
      - medium
      - Built as a level of the release chip, the derivative's open items

@@ -11,7 +11,12 @@ and results buses share the south edge in the previous part's pin order,
 with their I/O supplies between them. SPI, JTAG, the clock, the reset, the
 interrupt, the test pins and the core supplies take the other edges. The
 pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
-the test specification (``doc/test.rst``) the production test. Figures
+the test specification (``doc/test.rst``) the production test. The
+16-direction chip ``doorway_pa_d16`` fits the same board with the same
+pins and pad order on a deeper die (specification, section 12). Its
+pinout is ``doc/pinout_d16.rst``, its IDCODE 0x1D0A4001, and its views
+carry its own name in place of ``doorway_pa`` in every file, cell and
+library name, so both chips can stand in one library. Figures
 marked r25 come from the release run of the database of record
 (``runs/r25_release_1_1.rst``).
 

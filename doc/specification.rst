@@ -1316,13 +1316,15 @@ table below.
 
 The first two rows face each other across the lane channel (191.2 um),
 and the third row faces south onto the accumulator control and the
-projection unit. Each lane's band, 784.48 x 75.6 um in front of its own
-bank's pins, is sized from the largest lane at half density. The lanes are
-not fenced. After global placement each lane is mapped into its band, with
-the lane's spread in x and its cells' distances from the pin edge scaled
-onto the band, because global placement alone left up to 92% of a lane's
-cells in the second and third rows more than 120 um from its bank's pin
-edge, most of them south of the third row.
+projection unit. As at D = 12, each lane has a band of 784.48 x 75.6 um in
+front of its own bank's pins, sized from the largest lane at half
+density, and the lanes are not fenced. Global placement leaves most of
+the cells of the second and third rows' lanes south of the third row,
+because each lane has about as many connections to the control and the
+projection unit as to its bank. The global placer diverges with the bands
+as placement regions (GPL-0305), and lanes mapped into their bands after
+global placement lost the arrangement that it had given them, so their
+register paths into the banks became the longest (run r26, section 3).
 
 12.5 Pads
 ---------
@@ -1330,3 +1332,24 @@ edge, most of them south of the third row.
 The pad order of every edge is that of ``doorway_pa``. The east and west
 edges are 276 um longer, and their pads are spread evenly along them. The
 bond-pad positions are given in ``doc/pinout_d16.rst``.
+
+12.6 Test
+---------
+
+Scan and BIST work as in section 6. The ten chains hold 950 or 951 scan
+flops each (9,505 in all), with one lockup latch where each chain passes
+from ``pix_clk`` to ``clk``. The BIST runs the 13 macros in parallel in
+the same sweep as at D = 12, 10,280 cycles from BIST_RUN to done in the
+testbench. The BIST status register holds 19 bits, with the macro
+indices of ``doc/test.rst``.
+
+12.7 Power
+----------
+
+The grid, the ring and the six VDD and six VSS pads are those of
+``doorway_pa``. The dense-scene frame of the derivative's workload holds
+827 particles: a record takes 72 cycles on the results bus against 56 at
+D = 12, so the columns are spread to 2.5 pixels to keep the labels from
+running short. The drop of the BIST run at 1.25 times its power is judged
+on the placed grid and on the final database by the project's script
+(``make ir-bist``).

@@ -5,7 +5,10 @@
 # LOOP_DB is the routed database and LOOP_SPEF its slow-corner SPEF with
 # sign-off's scaling (make views writes it). A placed database is given
 # without LOOP_SPEF and is judged on the wire parasitics that the flow's
-# repair sees (set_rc.tcl), with ideal clocks.
+# repair sees from global routing on (set_rc.tcl), with ideal clocks. With
+# LOOP_TREE set, a database with its clock tree is judged on the
+# platform's parasitics, as the tree stage's repair sees it, with
+# propagated clocks.
 if {![info exists ::env(LOOP_DB)] || ![file isfile $::env(LOOP_DB)]} {
   puts "LOOPS ERROR LOOP_DB names no file"
   exit 2
@@ -31,6 +34,10 @@ read_sdc [file join [file dirname [info script]] constraints func.sdc]
 if {$spef ne ""} {
   set_propagated_clock [all_clocks]
   read_spef $spef
+} elseif {[info exists ::env(LOOP_TREE)] && $::env(LOOP_TREE)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   source [file join [file dirname [info script]] set_rc.tcl]
   estimate_parasitics -placement

@@ -124,11 +124,17 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 ## Commands
 
-The test command is `make ci` (run by `.ci/run`): the case generator's
-check, the bench with mutants and coverage under `signoff`, the flow
-through global placement with the scan chains stitched, `signoff run
---early` on the placed database, and the floorplan and chain checks with
-their bad inputs.
+The test command is `make ci` (run by `.ci/run`). For `doorway_pa` it
+runs the case generator's check of both chips' cases, the bench with
+mutants and coverage under `signoff`, the lane testbench, the flow through
+global placement with the scan chains stitched, `signoff run --early` on
+the placed database, and the floorplan and chain checks with their bad
+inputs. For `doorway_pa_d16`, beside it, it runs the bench under
+`signoff`, the flow through global placement, `signoff run --early` on
+that database and the floorplan and chain checks. CI leaves out the
+derivative's coverage and mutants, the gate-level simulations of both
+chips and everything after global placement; `make signoff` and
+`make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine.
 
 | Command | Does |
 |---|---|
@@ -142,7 +148,7 @@ their bad inputs.
 | `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then a repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`); a second round of the same scripts on that route's own extraction and its route, into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
 | `make views` | the hand-off views of the database of record in `build/views/` (section below) |
 | `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF, an undefined cell and a timing model without the results port's arcs |
-| `make loop-report` | slack of the one-cycle macro loops at the slow corner, enables and addresses included, on the database of record and the views' SPEF |
+| `make loop-report` | slack of the one-cycle macro loops at the slow corner, enables and addresses included, on the database of record and the views' SPEF; `loop-report-place`, `loop-report-tree` and `loop-report-flow` give the same on the legal placement, after the clock tree and on the flow's routed database before the ECO |
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
 | `make signoff` | everything above from a clean checkout, through `make eco` and `make views`, the whole `signoff run --record` on the ECO's database, then the own checks on the same database |
 | `make chain-map` | regenerates `doc/chain_map.rst` (every chain's full register order) from the chain map of the database of record |
@@ -150,7 +156,10 @@ their bad inputs.
 | `make ci` | the continuous-integration set above |
 
 The flow runs with `NUM_CORES` threads (8 unless given). `build/` is the
-build folder; it may be a link to a folder elsewhere.
+build folder; it may be a link to a folder elsewhere. Every target takes
+`DIRECTIONS=16` to act on the derivative `doorway_pa_d16`, whose results,
+views and documents (`doc/pinout_d16.rst`, `doc/chain_map_d16.rst`,
+`runs/layout_final_d16.png`) are named for it and built in `build/d16/`.
 
 ## Hand-off views
 
