@@ -331,7 +331,7 @@ views-check-fails:
 # Own checks of the final layout
 # --------------------------------------------------------------------------
 
-.PHONY: utilization utilization-fails clock-report clock-report-fails ir-bist ir-bist-fails \
+.PHONY: utilization utilization-fails clock-report clock-report-fails ir-bist ir-bist-tree ir-bist-fails \
         wire-layers wire-layers-fails
 
 # The database of record is the timing ECO's (make eco)
@@ -381,6 +381,13 @@ wire-layers-fails:
 # Static drop of the all-macro BIST run at 1.25 times its power, against 2%
 ir-bist:
 	IR_DB=$(FINAL_DB) IR_SPEF=$(FINAL_SPEF) IR_DIR=$(abspath $(BUILD))/ir_bist \
+	  openroad -exit -no_splash flow/ir_bist.tcl
+
+# The same on the first database with its clock tree, with placement
+# parasitics. Before the tree the registers' clock pins see the slew of
+# one unbuffered net, which multiplies their internal power (r26).
+ir-bist-tree:
+	IR_DB=$(FLOW_RESULTS)/4_cts.odb IR_DIR=$(abspath $(BUILD))/ir_bist_tree \
 	  openroad -exit -no_splash flow/ir_bist.tcl
 
 ir-bist-fails:

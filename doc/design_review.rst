@@ -235,7 +235,10 @@ The findings, their fixes and their cover are listed in this table.
        0.44 points of margin.
      - The specification quotes about 1.6%, and the BIST-run drop is
        computed on the first placed grid.
-     - ``make ir-bist`` on the derivative's placed and final databases
+     - ``make ir-bist-tree DIRECTIONS=16`` on the first database with its
+       clock tree (1.02% on VDD and 1.27% on VSS, run r26; before the tree
+       the registers' clock slew inflates their power fourfold), and
+       ``make ir-bist DIRECTIONS=16`` on the final database
    * - D5
      - low
      - The core depth was rounded up (452 rows, 52.95% at the estimate)

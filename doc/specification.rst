@@ -1351,5 +1351,8 @@ The grid, the ring and the six VDD and six VSS pads are those of
 827 particles: a record takes 72 cycles on the results bus against 56 at
 D = 12, so the columns are spread to 2.5 pixels to keep the labels from
 running short. The drop of the BIST run at 1.25 times its power is judged
-on the placed grid and on the final database by the project's script
-(``make ir-bist``).
+by the project's script on the first database with its clock tree
+(``make ir-bist-tree``) and on the final database (``make ir-bist``). On
+the former, run r26 gave 1.02% on VDD and 1.27% on VSS at 175 mW. Before
+the tree, every register's clock pin sees the slew of one unbuffered net,
+which makes the registers' power read 20 times too high.
