@@ -285,3 +285,13 @@ says otherwise. Area is standard-cell area without fill.
      - 0 counted (928 Pad.fR noted); extra rules not run
      - 1.24
      - r25_release_1_1.rst
+   * - r26 trial, doorway_pa_d16
+     - 84aca1f, empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - -0.201
+     - -0.201
+     - 0.092 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.48
+     - r26_derivative_trial.rst

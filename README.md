@@ -102,6 +102,32 @@ pads on TopMetal2, so it cannot judge the signal layers. It stays in
 run on this database. The cell count stays above the planned 31,000 at
 every accepted `DIRECTIONS`, and is neither padded nor cut.
 
+## The 16-direction chip doorway_pa_d16
+
+`doorway_pa_d16` is the same design at `DIRECTIONS` = 16, the planned
+direction count, with eight projection banks, the area bank and 13 SRAM
+macros, on a die of 3523.00 x 2407.86 um (specification, section 12). It
+has its own IDCODE (0x1D0A4001), sign-off configuration
+(`signoff/doorway_pa_d16.toml`), build folder (`build/d16/`) and views,
+all named `doorway_pa_d16`, and is built and signed off with
+`make signoff DIRECTIONS=16`. The 12-direction chip stays the release of
+record: its synthesized netlist, floorplan and placement equal release
+1.1's (`runs/r26_derivative_trial.rst`, section 1). **The derivative is
+not signed off and has no release yet.** Its first build, the trial r26
+of 84aca1f, is recorded in `runs/r26_derivative_trial.rst`.
+
+| Target | Measured in r26 (84aca1f) | State |
+|---|---|---|
+| Setup, func and bist, slow | -0.201 ns on one labeler endpoint; typical 2.857, fast 3.619 ns | open |
+| Hold, every mode | 0.306 slow, 0.181 typical, 0.092 ns fast | met |
+| Loops at sign-off | 0.169 ns or more; before the ECO `g_bank[3]` -0.127, `[5]` -0.028 ns | met at sign-off; 0.3 ns aim before the ECO open |
+| Die | 8,482,891 um2 against at most 8,560,000 | met |
+| Utilization | 53.49% | met |
+| Static IR, workload and BIST run | 0.73% at 118.9 mW; BIST run 1.02/1.22% at 177.2 mW | met |
+| BIST, scan | 13 macros in 10,280 cycles, each stuck macro named; 10 chains of 950 to 951 | met |
+| DRC, LVS, coverage, mutants | 0, clean, 99.43/98.22%, 26 of 30 and 18 of 20 | met |
+| Top layer | 45 bond-pad ports on TopMetal2 | tool: as for `doorway_pa` |
+
 ## Layout of the repository
 
 | Folder | Contents |
