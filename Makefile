@@ -145,10 +145,17 @@ ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow captur
 # is analysed to 0.35 ns.
 ECO_CLOCK_SLEW    = 0.14
 ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_SETUP=0.2 ECO_SPLIT_HOLD=0.2 \
-              ECO_DRIVE_SLACK=0.2 ECO_DRIVE_PF=0.1 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 \
+              ECO_DRIVE_SLACK=0.2 ECO_BUFFER_PF=0.25 ECO_BUFFER_CELL=sg13g2_buf_8 \
               ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
               ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25 \
               ECO_CLOCK_HOLD=0.25
+# Gate outputs from 100 fF get a buffer beside them. The derivative's second
+# round takes them from 80 fF: in its trial r26 a nor4_2 into 89 fF over
+# 450 um (1.2 ns of slew) held the labeler's label_overflow_pulse at
+# -0.201 ns after that round, which had only sized cells and swapped pins on
+# the path. The 12-direction chip keeps 100 fF in both rounds.
+ECO_DRIVE_PF_1 = 0.1
+ECO_DRIVE_PF_2 = $(if $(filter 16,$(DIRECTIONS)),0.08,0.1)
 
 eco: $(ECO_GDS)
 
@@ -195,14 +202,14 @@ $(ECO_RESULTS)/eco_1_func.odb: $(ECO_RESULTS)/analysis.done flow/eco_timing.tcl 
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" ECO_PREFIX=eco \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
-	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_1) \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_ROUND_2)/eco_4_func.odb: $(ECO_ROUND_2)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_4_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" ECO_PREFIX=eco2 \
 	  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 \
-	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_2) \
 	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
