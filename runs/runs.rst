@@ -295,3 +295,13 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.48
      - r26_derivative_trial.rst
+   * - r27 ECO trial, doorway_pa_d16
+     - ffc384d; r26's flow stages and first ECO round, second round onwards run again
+     - ECO GDS, whole sign-off, own checks
+     - 0.232
+     - 0
+     - 0.092 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.49
+     - r27_eco_trial_d16.rst
