@@ -204,8 +204,8 @@ The findings, their fixes and their cover are listed in this table.
        the timing ECO. The aim of 0.3 ns before the ECO stays open for
        ``g_bank[3]`` (0.139 ns at the tree, run r26).
      - loop report of every bank at placement, at the tree, on the flow's
-       database before the ECO and on the database of record, in run r26;
-       sign-off slack
+       database before the ECO and on the database of record, in run r26,
+       and on the database of record of the trial r27; sign-off slack
    * - D2
      - medium
      - Built as a level of the release chip, the derivative's open items

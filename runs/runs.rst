@@ -305,3 +305,13 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.49
      - r27_eco_trial_d16.rst
+   * - r28 release 1.2, doorway_pa_d16
+     - ffc384d, empty build folder
+     - ECO GDS, whole sign-off, own checks
+     - 0.232
+     - 0
+     - 0.092 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.49
+     - r28_release_1_2.rst

@@ -10,7 +10,8 @@ into four 128-bin histograms read over SPI, and every particle record
 leaves on a 16-bit results bus. Production test has full scan in ten
 chains, a March C- BIST over all SRAM macros and an IEEE 1149.1 TAP. The
 chip is one flat level, `doorway_pa`, with its pad ring, built at
-`DIRECTIONS` = 12 (11 SRAM macros).
+`DIRECTIONS` = 12 (11 SRAM macros). The same sources build the 16-direction
+derivative `doorway_pa_d16` with 13 SRAM macros (release 1.2 below).
 
 ![Routed layout](runs/layout_final.png)
 
@@ -102,7 +103,7 @@ pads on TopMetal2, so it cannot judge the signal layers. It stays in
 run on this database. The cell count stays above the planned 31,000 at
 every accepted `DIRECTIONS`, and is neither padded nor cut.
 
-## The 16-direction chip doorway_pa_d16
+## Release 1.2: the 16-direction chip doorway_pa_d16
 
 `doorway_pa_d16` is the same design at `DIRECTIONS` = 16, the planned
 direction count, with eight projection banks, the area bank and 13 SRAM
@@ -111,22 +112,79 @@ has its own IDCODE (0x1D0A4001), sign-off configuration
 (`signoff/doorway_pa_d16.toml`), build folder (`build/d16/`) and views,
 all named `doorway_pa_d16`, and is built and signed off with
 `make signoff DIRECTIONS=16`. The 12-direction chip stays the release of
-record: its synthesized netlist, floorplan and placement equal release
-1.1's (`runs/r26_derivative_trial.rst`, section 1). **The derivative is
-not signed off and has no release yet.** Its first build, the trial r26
-of 84aca1f, is recorded in `runs/r26_derivative_trial.rst`.
+record (release 1.1 above).
 
-| Target | Measured in r26 (84aca1f) | State |
-|---|---|---|
-| Setup, func and bist, slow | -0.201 ns on one labeler endpoint; typical 2.857, fast 3.619 ns | open |
-| Hold, every mode | 0.306 slow, 0.181 typical, 0.092 ns fast | met |
-| Loops at sign-off | 0.169 ns or more; before the ECO `g_bank[3]` -0.127, `[5]` -0.028 ns | met at sign-off; 0.3 ns aim before the ECO open |
-| Die | 8,482,891 um2 against at most 8,560,000 | met |
-| Utilization | 53.49% | met |
-| Static IR, workload and BIST run | 0.73% at 118.9 mW; BIST run 1.02/1.22% at 177.2 mW | met |
-| BIST, scan | 13 macros in 10,280 cycles, each stuck macro named; 10 chains of 950 to 951 | met |
-| DRC, LVS, coverage, mutants | 0, clean, 99.43/98.22%, 26 of 30 and 18 of 20 | met |
-| Top layer | 45 bond-pad ports on TopMetal2 | tool: as for `doorway_pa` |
+![Routed layout of doorway_pa_d16](runs/layout_final_d16.png)
+
+The picture is the derivative's database of record (run r28, after the
+timing ECO): eight 256x64 projection banks and the area bank in three
+rows of three in the north, the labeler's macros south-centre and the
+histogram store south-east, registers coloured by unit, inside the pad
+ring.
+
+Release 1.2 is commit ffc384d. **The derivative is not signed off**, for
+the same reason as the 12-direction chip: sign-off's top-layer item
+cannot judge a level whose signal ports are bond pads, and it stays open
+under its 'tool:' row. The release run r28 (`runs/r28_release_1_2.rst`) built
+the derivative with `make signoff DIRECTIONS=16 NUM_CORES=12` in one
+uninterrupted run from a clean checkout of ffc384d and an empty build
+folder, and gave SIGNOFF OPEN with that row alone, which is the whole of
+the release commit's open-item list for the derivative, and which the
+trial r27 of the same build inputs gave too (`runs/r27_eco_trial_d16.rst`;
+its section 4 says when the list was written). Every other sign-off
+group passed, slack among them (setup 0.232 ns and hold 0.092 ns at
+worst), and so did every own check and both simulations of the final
+netlist. The trial r26 at 84aca1f had missed setup by 0.201 ns at one
+labeler endpoint, where a nor4_2 drove a 450 um wire; ffc384d lets the
+derivative's second ECO round buffer such gates from 80 fF.
+
+The 12-direction chip is unchanged by this release. Its synthesized
+netlist equals release 1.1's once the `(* src *)` attributes are removed,
+and its floorplan and placement databases equal r25's byte for byte
+(`runs/r26_derivative_trial.rst`, section 1, and `runs/r28_release_1_2.rst`,
+section 1). The one change to the ECO, the derivative's second-round
+threshold, leaves the 12-direction chip's ECO command lines with the same
+words; no script that its build runs changed in effect.
+
+Every figure below is from r28 at ffc384d unless the row names another
+run.
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS 0.232 ns (labeler `state_q[3]` to `u_pool.candidate_label[1]`); 2.857 ns at typical, 3.619 ns at fast; `label_overflow_pulse`, -0.201 ns in r26, at 0.452 ns | r28, ffc384d, sign-off | met |
+| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: `g_bank[0..7]` 1.226, 1.352, 1.424, 0.169, 0.258, 0.207, 1.269, 1.047 ns, area bank 0.726 ns, `eq_table` 1.457 ns; flow database before the ECO: 1.258, 1.407, 1.500, -0.127, 0.163, -0.028, 1.232, 1.090, 0.832, 1.446 ns; placement: 0.955, 1.281, 1.327, -0.645, 0.867, 0.324, 0.909, 0.863, 0.447, 1.085 ns | r28 (ECO), r26 (placement, flow database; r28's databases equal r26's), ffc384d, path reports | met at sign-off; `g_bank[3..5]` below 0.3 ns before the ECO |
+| Setup, shift and capture | 20 MHz test clock | 4.700 ns at slow, 6.077 typical, 6.836 fast | r28, ffc384d, sign-off | met |
+| Hold, func and bist | 0.05 ns uncertainty at every corner | 0.310 ns slow, 0.181 ns typical, 0.092 ns fast | r28, ffc384d, sign-off | met |
+| Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.307 ns slow, 0.181 ns typical, 0.092 ns fast | r28, ffc384d, sign-off | met |
+| Reset recovery and removal | closed | recovery 0.442 ns, removal 0.134 ns at worst | r28, ffc384d, sign-off | met |
+| Port registers near the mean arrival | 3% of the period (0.6 ns at `pix_clk`, 1.5 ns in capture) | pass at every corner and mode (`pix_clk` 0.504 ns at fast) | r28, ffc384d, sign-off | met |
+| Clock slew | 150 ps | 120.6 ps | r28, ffc384d, sign-off | met |
+| Slew, capacitance, crossings, constraints | as for `doorway_pa` | every electrical item (37 of 37), 17 of 17 crossing items, 33 of 33 constrained, 3 of 3 exceptions, 44 of 44 SDC items pass | r28, ffc384d, sign-off | met |
+| Signal layers | Metal1 to Metal5 | 78,140 routed signal nets, none with wires above Metal5 (`make wire-layers DIRECTIONS=16`); sign-off counts the 45 bond-pad port pins on TopMetal2 | r28, ffc384d, own check | met by own check; the sign-off item cannot judge a level whose ports are bond pads |
+| Run rates | 2 cycles a run; 5 with every run merging | 2.000 and 2.964 cycles | r28, ffc384d, bench | met |
+| BIST length | under 50,000 cycles over 13 macros | 10,280 cycles (bench), 10,282 on the final netlist, where the clean models pass and a stuck cell in each of the 13 macros in turn is named by its index | r28, ffc384d, bench and own check | met |
+| Bench, gate simulation | every run passes on RTL, synthesized and final netlists | 12 of 12 runs on RTL, gatesim 24 of 24; the bench runs take 68 s together against 40 s | r28, ffc384d, sign-off | met; run time over |
+| Coverage, mutants | 90% of lines and branches; 85%, 70% in control | 99.43% of lines, 98.22% of branches; 26 of 30, 18 of 20 in control | r28, ffc384d, sign-off | met |
+| Equivalence | final netlist equal to the synthesized one | 9,567 registers, 21 outputs and 3,096 macro inputs proved equal | r28, ffc384d, sign-off | met |
+| Cells | about 31,000 (DIRECTIONS 12 to 18); about 55,800 estimated at 16 | 57,681 cells, buffers and ties aside; 59,636 logic cells after synthesis | r28, ffc384d, sign-off | over the plan, as at 12 |
+| Utilization | 53% | 53.49%: 1,485,105 um2 of cells and 1,105,912 um2 of macros over 4,843,593 um2 of core | r28, ffc384d, own check | met |
+| Die | at most 8,560,000 um2 | 3523.00 x 2407.86 um, 8,482,891 um2 | r28, ffc384d, sign-off | met |
+| Scan | 10 chains within 5 flops, one lockup latch each | 10 chains of 950 to 951 flops, one lockup latch each; the final netlist's shift and capture simulation passes | r28, ffc384d, own checks | met |
+| Static IR drop, workload | 1.6% | VDD 0.73%, VSS 0.66% at 118.9 mW | r28, ffc384d, sign-off | met |
+| Static IR drop, BIST run | under 2% at 1.25 times its power | final database: VDD 1.02%, VSS 1.22% at 177.2 mW; first database with its tree: 1.02%, 1.27% at 175.4 mW | r28 (final), r26 (tree), ffc384d, own check | met |
+| Clock tree | `clk` register skew at most 0.87 ns; macros ahead; fanout 8 | `clk` skew 0.586 ns slow, 0.402 ns fast; SRAMs ahead of the register mean by 1.14 to 1.42 ns slow; every leaf within 8 sinks | r28, ffc384d, own check | met |
+| DRC, LVS, antennas | clean | DRC: no marker in the main deck, wells or density (928 Pad.fR where bond pads meet I/O cells, inside black boxes, noted and not counted; extra rules not run); LVS: 632,999 instances, 0 opens, 0 shorts; antennas pass | r28, ffc384d, sign-off | met, extra rules not run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, named `doorway_pa_d16` | 13 of 13 read back | r28, ffc384d, own check | met |
+
+### Open in the derivative
+
+- The top-layer item, under its 'tool:' row; `make wire-layers
+  DIRECTIONS=16` stands in.
+- The 0.3 ns asked of the loops before the ECO is missed by `g_bank[3..5]`
+  (design review D1): holding the lanes in regions failed in the placer
+  (`runs/r26_derivative_trial.rst`, section 3).
+- The bench runs take 68 s together in r28 (83 s in r27), over the 40 s
+  that sign-off asks.
 
 ## Layout of the repository
 
@@ -160,7 +218,8 @@ inputs. For `doorway_pa_d16`, beside it, it runs the bench under
 that database and the floorplan and chain checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
-`make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine.
+`make signoff DIRECTIONS=16` run them. CI took 20 minutes on this machine
+at f1a3c97, beside the release run r28.
 
 | Command | Does |
 |---|---|
