@@ -152,7 +152,7 @@ run.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, setup (func, bist) | 115 MHz (8.695 ns) at the slow corner with 5% OCV and 0.25 ns uncertainty | WNS 0.232 ns (labeler `state_q[3]` to `u_pool.candidate_label[1]`); 2.857 ns at typical, 3.619 ns at fast; `label_overflow_pulse`, -0.201 ns in r26, at 0.452 ns | r28, ffc384d, sign-off | met |
-| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: `g_bank[0..7]` 1.226, 1.352, 1.424, 0.169, 0.258, 0.207, 1.269, 1.047 ns, area bank 0.726 ns, `eq_table` 1.457 ns; flow database before the ECO: 1.258, 1.407, 1.500, -0.127, 0.163, -0.028, 1.232, 1.090, 0.832, 1.446 ns; placement: 0.955, 1.281, 1.327, -0.645, 0.867, 0.324, 0.909, 0.863, 0.447, 1.085 ns | r28 (ECO), r26 (placement, flow database; r28's databases equal r26's), ffc384d, path reports | met at sign-off; `g_bank[3..5]` below 0.3 ns before the ECO |
+| One-cycle macro loops, setup | met at the slow corner; 0.3 ns before the ECO | database of record: `g_bank[0..7]` 1.226, 1.352, 1.424, 0.169, 0.258, 0.207, 1.269, 1.047 ns, area bank 0.726 ns, `eq_table` 1.457 ns; flow database before the ECO: 1.258, 1.407, 1.500, -0.127, 0.163, -0.028, 1.232, 1.090, 0.832, 1.446 ns; placement: 0.955, 1.281, 1.327, -0.645, 0.867, 0.324, 0.909, 0.863, 0.447, 1.085 ns | database of record read on r27's, which equals r28's byte for byte; placement and flow database read in r26, whose databases equal r28's; ffc384d, path reports | met at sign-off; `g_bank[3..5]` below 0.3 ns before the ECO |
 | Setup, shift and capture | 20 MHz test clock | 4.700 ns at slow, 6.077 typical, 6.836 fast | r28, ffc384d, sign-off | met |
 | Hold, func and bist | 0.05 ns uncertainty at every corner | 0.310 ns slow, 0.181 ns typical, 0.092 ns fast | r28, ffc384d, sign-off | met |
 | Hold, shift and capture | 0.05 ns uncertainty at every corner | 0.307 ns slow, 0.181 ns typical, 0.092 ns fast | r28, ffc384d, sign-off | met |
