@@ -218,8 +218,8 @@ inputs. For `doorway_pa_d16`, beside it, it runs the bench under
 that database and the floorplan and chain checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
-`make signoff DIRECTIONS=16` run them. CI took 20 minutes on this machine
-at f1a3c97, beside the release run r28.
+`make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine
+at 7151300 (20 minutes at f1a3c97, beside the release run r28).
 
 | Command | Does |
 |---|---|
