@@ -2,6 +2,9 @@
   "top": "doorway_pa",
   "files": [
     "rtl/area_lane.sv",
+    "rtl/boundary_input_cell.sv",
+    "rtl/boundary_mux.sv",
+    "rtl/boundary_output_cell.sv",
     "rtl/camera_capture.sv",
     "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",
@@ -69,7 +72,7 @@
       "+test=workload",
       "+test=throughput",
       "+test=merge",
-      "+test=bist",
+      "+test=tap",
       "+test=resets",
       "+test=spi",
       "+test=backpressure",

@@ -31,6 +31,12 @@ module doorway_core #(
   output logic        tdo,
   output logic        tdo_enable,
 
+  output logic        boundary_capture,
+  output logic        boundary_shift,
+  output logic        boundary_update,
+  output logic        extest_select,
+  input  logic        boundary_tdo,
+
   input  logic        test_mode,
   input  logic        scan_en
 );
@@ -471,6 +477,11 @@ module doorway_core #(
     .tdo               (tdo),
     .tdo_enable        (tdo_enable),
     .scan_select       (scan_select),
+    .extest_select     (extest_select),
+    .boundary_capture  (boundary_capture),
+    .boundary_shift    (boundary_shift),
+    .boundary_update   (boundary_update),
+    .boundary_tdo      (boundary_tdo),
     .bist_start_toggle (bist_start_toggle),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),

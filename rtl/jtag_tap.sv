@@ -1,5 +1,5 @@
 // ==========================================================================
-// jtag_tap.sv : IEEE 1149.1 TAP with scan and BIST instructions
+// jtag_tap.sv : IEEE 1149.1 TAP with boundary, scan and BIST
 // ==========================================================================
 
 module jtag_tap #(
@@ -14,7 +14,13 @@ module jtag_tap #(
   output logic               tdo_enable,
 
   output logic               scan_select,
+  output logic               extest_select,
   output logic               bist_start_toggle,
+
+  output logic               boundary_capture,
+  output logic               boundary_shift,
+  output logic               boundary_update,
+  input  logic               boundary_tdo,
 
   input  logic               bist_done,
   input  logic               bist_pass,
@@ -26,8 +32,12 @@ module jtag_tap #(
   localparam logic [3:0]  IR_SCAN        = 4'b0010;
   localparam logic [3:0]  IR_BIST_RUN    = 4'b0011;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
+  localparam logic [3:0]  IR_SAMPLE      = 4'b0101;
+  localparam logic [3:0]  IR_EXTEST      = 4'b0110;
+  localparam logic [3:0]  VERSION        = 4'h2;
   localparam logic [15:0] PART_NUMBER    = 16'hD0A0 + 16'(DIRECTIONS - 12);
-  localparam logic [31:0] IDCODE_VALUE   = {4'h1, PART_NUMBER, 11'h000, 1'b1};
+  localparam logic [10:0] MANUFACTURER   = 11'h000;
+  localparam logic [31:0] IDCODE_VALUE   = {VERSION, PART_NUMBER, MANUFACTURER, 1'b1};
   localparam int          STATUS_BITS    = NMACROS + 6;
 
   // --------------------------------------------------------------------------
@@ -92,42 +102,58 @@ module jtag_tap #(
 
   logic [3:0] ir_shift;
   logic [3:0] instruction;
+  logic       boundary_selected;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift    <= IR_IDCODE;
-      instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift    <= 4'b0001;
-        SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
+      ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
     end
   end
 
-  // Decoded into a register, because scan_select switches resets and the
-  // results clock and must not glitch while the instruction changes
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and its decodes change on the falling edge in
+  // Update-IR and Test-Logic-Reset, so that a TMS reset ends EXTEST half a
+  // cycle after the state is entered even if TCK then stops. Each decode is
+  // a register, because scan_select switches resets and the results clock
+  // and extest_select switches the output pins.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      scan_select <= 1'b0;
+      instruction       <= IR_IDCODE;
+      scan_select       <= 1'b0;
+      extest_select     <= 1'b0;
+      boundary_selected <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
-      scan_select <= 1'b0;
+      instruction       <= IR_IDCODE;
+      scan_select       <= 1'b0;
+      extest_select     <= 1'b0;
+      boundary_selected <= 1'b0;
     end else if (state == UPDATE_IR) begin
-      scan_select <= (ir_shift == IR_SCAN);
+      instruction       <= ir_shift;
+      scan_select       <= (ir_shift == IR_SCAN);
+      extest_select     <= (ir_shift == IR_EXTEST);
+      boundary_selected <= (ir_shift == IR_SAMPLE) || (ir_shift == IR_EXTEST);
     end
   end
 
   // BIST start, kept through a TMS reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_toggle <= 1'b0;
     end else if (state == UPDATE_IR && ir_shift == IR_BIST_RUN) begin
       bist_start_toggle <= ~bist_start_toggle;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Boundary-scan register control
+  // --------------------------------------------------------------------------
+
+  assign boundary_capture = boundary_selected && (state == CAPTURE_DR);
+  assign boundary_shift   = boundary_selected && (state == SHIFT_DR);
+  assign boundary_update  = boundary_selected && (state == UPDATE_DR);
 
   // --------------------------------------------------------------------------
   // BIST status capture
@@ -189,7 +215,13 @@ module jtag_tap #(
       tdo        <= 1'b0;
       tdo_enable <= 1'b0;
     end else begin
-      tdo        <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      if (state == SHIFT_IR) begin
+        tdo <= ir_shift[0];
+      end else if (boundary_selected) begin
+        tdo <= boundary_tdo;
+      end else begin
+        tdo <= dr_shift[0];
+      end
       tdo_enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
