@@ -25,7 +25,7 @@ PLACED_DB        = $(abspath $(BUILD))/$(CHIP)/placed.odb
 .PHONY: synth floorplan check-setup gpl place place-repair place-timing cts route final layout-image \
         check-floorplan check-floorplan-fails check-gpl-fails clean-flow
 
-MODES = func bist shift capture
+MODES = func bist shift capture extest
 
 synth:
 	$(FLOW_MAKE) synth
@@ -64,7 +64,7 @@ place-timing:
 # Clock tree with the macros clocked ahead (cts_post.tcl), hold repair at
 # one corner and one mode at a time (hold_repair.tcl), then global and
 # detailed routing with antenna repair and fill cells, and the flow's GDS
-HOLD_STEPS = func:fast shift:fast capture:fast capture:slow func:slow
+HOLD_STEPS = func:fast shift:fast capture:fast capture:slow extest:fast extest:slow func:slow
 
 HOLD_DONE  = $(FLOW_RESULTS)/4_2_hold.done
 
@@ -433,7 +433,8 @@ loop-report-flow: $(ECO_RESULTS)/nominal.spef
 # Simulations of the final netlist
 # --------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails
+.PHONY: scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails \
+        boundary-sim boundary-sim-fails
 
 NETSIM_NETLIST ?= $(RECORD_RESULTS)/6_final.v
 NETSIM_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.csv
@@ -537,6 +538,25 @@ reset-check-fails:
 	  > $(NETSIM_WORK)/reset_tied.out 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL during rst_n' $(NETSIM_WORK)/reset_tied.out
 
+# Boundary scan through the pins with the register, cells and codes read
+# from the BSDL file alone: IDCODE, every BYPASS code, SAMPLE/PRELOAD of the
+# inputs, EXTEST of every output and of the spi_miso enable, and a TAP reset
+# by five TCK cycles in the middle of an EXTEST scan
+BSDL_FILE ?= doc/$(CHIP).bsd
+
+boundary-sim:
+	python3 tb/netlist/boundary_sim.py --netlist $(NETSIM_NETLIST) --bsdl $(BSDL_FILE) \
+	  --top $(CHIP) --work $(NETSIM_WORK)/boundary
+
+# The BSDL file with the ports of cells 25 and 26 exchanged
+boundary-sim-fails:
+	mkdir -p $(NETSIM_WORK)
+	python3 tests/cases/bsdl/corrupt_bsdl.py --bsdl $(BSDL_FILE) --out $(NETSIM_WORK)/swapped_cells.bsd \
+	  --mode swap --cells 25,26
+	python3 tb/netlist/boundary_sim.py --netlist $(NETSIM_NETLIST) --bsdl $(NETSIM_WORK)/swapped_cells.bsd \
+	  --top $(CHIP) --work $(NETSIM_WORK)/boundary_swapped > $(NETSIM_WORK)/boundary_swapped.out 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL extest outputs .* cell 25 (res_data\[0\])' $(NETSIM_WORK)/boundary_swapped.out
+
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
@@ -559,6 +579,44 @@ check-chains-fails: gpl
 	    openroad -exit -no_splash tests/cases/scan/$(case).tcl && \
 	  ! openroad -python -exit flow/check_chains.py --db $(BROKEN_DB) &&) true
 
+# --------------------------------------------------------------------------
+# Boundary-scan register
+# --------------------------------------------------------------------------
+
+.PHONY: boundary-order boundary-order-fails boundary-clocks boundary-clocks-fails
+
+# The register is traced from the tdi pad on the stitched global placement,
+# or on BOUNDARY_DB, and its order compared with the pads around the ring
+BOUNDARY_DB  ?= $(PLACED_DB)
+SWAPPED_DB    = $(abspath $(BUILD))/$(CHIP)/swapped_pads.odb
+BOUNDARY_LOG  = $(abspath $(BUILD))/$(CHIP)/boundary_check.log
+
+boundary-order: gpl
+	openroad -python -exit flow/check_boundary_order.py --db $(BOUNDARY_DB)
+
+# Two neighbouring results pads exchanged in a copy of the database
+boundary-order-fails: gpl
+	openroad -python -exit tests/cases/boundary/swap_pads.py --db $(BOUNDARY_DB) --out $(SWAPPED_DB)
+	openroad -python -exit flow/check_boundary_order.py --db $(SWAPPED_DB) > $(BOUNDARY_LOG) 2>&1; \
+	  test $$? -eq 1 && grep -q '^BOUNDARY FAIL order at pad' $(BOUNDARY_LOG)
+
+# Observe taps on the clk and pix_clk pad nets ahead of their trees, and
+# the tck tree at every boundary register, once the trees are built
+BOUNDARY_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+TAP_ON_TREE_DB    = $(abspath $(BUILD))/$(CHIP)/tap_on_tree.odb
+
+boundary-clocks:
+	openroad -python -exit flow/check_boundary_clocks.py --db $(BOUNDARY_TREE_DB)
+
+# The clk tap moved onto a tree net, and the placement before the trees
+boundary-clocks-fails:
+	mkdir -p $(dir $(TAP_ON_TREE_DB))
+	openroad -python -exit tests/cases/boundary/tap_on_tree.py --db $(BOUNDARY_TREE_DB) --out $(TAP_ON_TREE_DB)
+	openroad -python -exit flow/check_boundary_clocks.py --db $(TAP_ON_TREE_DB) > $(BOUNDARY_LOG) 2>&1; \
+	  test $$? -eq 1 && grep -q '^BOUNDARY FAIL tap clk on the tree' $(BOUNDARY_LOG)
+	openroad -python -exit flow/check_boundary_clocks.py --db $(FLOW_RESULTS)/3_place.odb > $(BOUNDARY_LOG) 2>&1; \
+	  test $$? -eq 1 && grep -q '^BOUNDARY FAIL tck at u_bsr_' $(BOUNDARY_LOG)
+
 clean-flow:
 	rm -rf $(FLOW_WORK) $(abspath $(BUILD))/$(CHIP)
 
@@ -566,7 +624,7 @@ clean-flow:
 # Pinout and chain map for the test house
 # --------------------------------------------------------------------------
 
-.PHONY: pinout pinout-fails chain-map chain-map-fails
+.PHONY: pinout pinout-fails chain-map chain-map-fails bsdl bsdl-check bsdl-check-fails
 
 # Both come from the database of record, the timing ECO's. The ECO repairs
 # timing only and stitches no chain, so it carries the stitcher's map.
@@ -599,6 +657,31 @@ pinout-fails:
 	  test $$? -eq 1 && grep -q '^PINOUT FAIL 1 pads not in the pad order: u_pad_irq' \
 	  $(DOC_WORK)/pinout_order.out
 
+# BSDL file of each chip, with the register traced in the database from
+# tdi to tdo and the codes read from the TAP source
+bsdl:
+	openroad -python -exit flow/bsdl.py --db $(RECORD_DB) --out doc/$(CHIP).bsd \
+	  --label "$(call in_build,$(RECORD_DB))$(if $(RECORD_RUN), of run $(RECORD_RUN))"
+
+bsdl-check:
+	openroad -python -exit flow/bsdl.py --db $(RECORD_DB) --check doc/$(CHIP).bsd
+
+# The ports of cells 25 and 26 exchanged, and EXTEST on a BYPASS code
+bsdl-check-fails:
+	mkdir -p $(DOC_WORK)
+	python3 tests/cases/bsdl/corrupt_bsdl.py --bsdl doc/$(CHIP).bsd --out $(DOC_WORK)/swapped_cells.bsd \
+	  --mode swap --cells 25,26
+	openroad -python -exit flow/bsdl.py --db $(RECORD_DB) --check $(DOC_WORK)/swapped_cells.bsd \
+	  > $(DOC_WORK)/bsdl_swapped.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^BSDL FAIL cell 25 port is res_data\[0\] in the BSDL, res_data\[1\] in the database' \
+	  $(DOC_WORK)/bsdl_swapped.out
+	python3 tests/cases/bsdl/corrupt_bsdl.py --bsdl doc/$(CHIP).bsd --out $(DOC_WORK)/extest_code.bsd \
+	  --mode opcode --instruction EXTEST --code 0111
+	openroad -python -exit flow/bsdl.py --db $(RECORD_DB) --check $(DOC_WORK)/extest_code.bsd \
+	  > $(DOC_WORK)/bsdl_extest_code.out 2>&1; \
+	  test $$? -eq 1 && grep -q '^BSDL FAIL instruction EXTEST has codes 0111, the TAP 0110' \
+	  $(DOC_WORK)/bsdl_extest_code.out
+
 chain-map:
 	python3 flow/chain_map.py --map $(RECORD_CHAIN_MAP) --out doc/chain_map$(SUFFIX).rst \
 	  --label $(call in_build,$(RECORD_CHAIN_MAP)) $(if $(RECORD_RUN),--run $(RECORD_RUN))
@@ -624,10 +707,13 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
              clock-report clock-report-fails ir-bist ir-bist-fails wire-layers wire-layers-fails \
              scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails \
-             pinout pinout-fails chain-map chain-map-fails views-check views-check-fails
+             pinout pinout-fails chain-map chain-map-fails views-check views-check-fails \
+             boundary-order boundary-order-fails boundary-clocks boundary-clocks-fails \
+             bsdl-check bsdl-check-fails boundary-sim boundary-sim-fails
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB) BOUNDARY_DB=$(FINAL_DB) \
+	  BOUNDARY_TREE_DB=$(FINAL_DB)
 
 # From a clean checkout: the flow, the timing ECO to its finished GDS and
 # the views, the whole sign-off run on the ECO's database, then the own
@@ -706,16 +792,17 @@ lane-bench-fails:
 
 # The continuous-integration set of the 12-direction chip: cases, bench
 # with mutants, the lane testbench and its twin, the flow through global
-# placement, its early sign-off, the floorplan and the scan chain checks
+# placement, its early sign-off, the floorplan, scan chain and boundary
+# register checks
 .PHONY: ci-12 ci-d16
 
 ci-12: cases-check mutants lane-bench lane-bench-fails early check-floorplan check-floorplan-fails \
-    check-gpl-fails check-chains check-chains-fails
+    check-gpl-fails check-chains check-chains-fails boundary-order boundary-order-fails
 
 # The derivative's bench, early sign-off on its global placement, and its
-# floorplan and chain checks
+# floorplan, chain and boundary register checks
 ci-d16:
-	$(MAKE) --no-print-directory DIRECTIONS=16 bench early check-floorplan check-chains
+	$(MAKE) --no-print-directory DIRECTIONS=16 bench early check-floorplan check-chains boundary-order
 
 # Both sets side by side, the derivative's output after the other's
 CI_D16_LOG = $(abspath build)/ci_d16.log

@@ -14,6 +14,7 @@ SCAN_FLOP     = re.compile(r"^sg13g2_sdfrbp_\d$")
 LOCKUP_LATCH  = "sg13g2_dllrq_1"
 TIE_HIGH      = "sg13g2_tiehi"
 TAP_PREFIX    = re.compile(r"^u_core\.u_tap\.")
+BOUNDARY      = re.compile(r"^u_bsr_")
 FIRST_STAGE   = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
 REGISTER      = re.compile(r"^sg13g2_(s?dfrbpq?|sdfbbp|dllrq)_\d$")
 REPEATER      = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
@@ -234,8 +235,14 @@ def main():
     scan_flops = set()
     open_inputs = []
     plain = []
+    boundary = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
+        # Boundary-scan registers shift on tck through the TAP, outside the
+        # chains, and are counted apart
+        if BOUNDARY.match(inst.getName()) and REGISTER.match(master):
+            boundary.append(inst.getName())
+            continue
         if SCAN_FLOP.match(master):
             scan_flops.add(inst.getName())
             if inst.findITerm("SCD").getNet() is None:
@@ -243,7 +250,11 @@ def main():
         elif REGISTER.match(master) and master != LOCKUP_LATCH and not TAP_PREFIX.match(inst.getName()):
             plain.append(inst.getName())
     report.item("scan flops", not plain,
-                "%d scan flops, %d other registers outside the TAP" % (len(scan_flops), len(plain)))
+                "%d scan flops, %d other registers outside the TAP and the boundary register%s"
+                % (len(scan_flops), len(plain), (", first " + plain[0]) if plain else ""))
+    scanned = [name for name in boundary if SCAN_FLOP.match(block.findInst(name).getMaster().getName())]
+    report.item("boundary cells", boundary and not scanned,
+                "%d boundary-scan registers, %d of them scan flops" % (len(boundary), len(scanned)))
     # Every scan enable on the scan_en pad: the functional mode then never
     # selects SCD, which the false hold paths into SCD in func.sdc rely on
     enables = scan_enable_nets(block)

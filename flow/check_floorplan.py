@@ -41,6 +41,7 @@ MACRO_ORIENTATIONS = {"R0", "MX"}
 TOP_ROUTING_LAYER  = "Metal5"
 SCAN_FLOP          = re.compile(r"^sg13g2_sdfrbp_\d$")
 TAP_PREFIX         = re.compile(r"^u_core[./]u_tap[./]")
+BOUNDARY_PREFIX    = re.compile(r"^u_bsr_")
 REGISTER_MASTER    = re.compile(r"^sg13g2_(s?dfrbpq?|sdfbbp)_\d$")
 BUFFER_MASTER      = re.compile(r"^sg13g2_buf_\d+$")
 
@@ -277,9 +278,15 @@ def check_scan(block, report):
     plain = []
     unlinked = []
     flops = 0
+    boundary = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not REGISTER_MASTER.match(master) or TAP_PREFIX.match(inst.getName()):
+            continue
+        # Boundary-scan registers are test logic of their own, clocked by tck
+        # and kept out of the chains
+        if BOUNDARY_PREFIX.match(inst.getName()):
+            boundary.append(inst.getName())
             continue
         flops += 1
         if not SCAN_FLOP.match(master):
@@ -290,6 +297,11 @@ def check_scan(block, report):
                 "%d scan flops on scan_en" % flops if not plain and not unlinked
                 else "%d plain, %d off scan_en (first %s)"
                 % (len(plain), len(unlinked), (plain + unlinked)[0]))
+    scanned = [name for name in boundary if SCAN_FLOP.match(block.findInst(name).getMaster().getName())]
+    report.item("boundary_cells", boundary and not scanned,
+                "%d boundary-scan registers outside the chains" % len(boundary) if boundary and not scanned
+                else "%d boundary-scan registers, %d of them scan flops%s"
+                % (len(boundary), len(scanned), (" (first %s)" % scanned[0]) if scanned else ""))
 
 
 def main():

@@ -13,7 +13,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 FLOW    = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("slow", "typ", "fast")
-MODES   = ("func", "bist", "shift", "capture")
+MODES   = ("func", "bist", "shift", "capture", "extest")
 
 # GDS layers of the seal ring and of fill (datatype 22)
 EDGESEAL = (39, 0)

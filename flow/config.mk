@@ -103,6 +103,9 @@ export PLACE_DENSITY         ?= 0.60
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
+# Boundary-scan cells are held beside their pads before global placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/boundary_place.tcl
+
 # The scan chains are stitched on the global placement, in its order
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 

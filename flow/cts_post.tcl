@@ -52,6 +52,91 @@ proc lead_delay {block cell source name iterms} {
 
 set clock_pad [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 
+# --------------------------------------------------------------------------
+# Boundary-scan observe taps
+# --------------------------------------------------------------------------
+
+# u_bsr_clk and u_bsr_pix_clk sample their clock pins as data. The tree
+# builder traces a clock through their input gates and leaves each gate on
+# a leaf, so the tap would add load to a leaf and skew to its registers.
+# Each gate input that takes the clock goes back onto the pad's own net,
+# ahead of the tree, and stays there through the fanout split below. The
+# other input cells get the same, because placement buffers a wide input
+# such as scan_en into a tree with hold delays for capture mode, and a tap
+# deep in it missed the extest budget by 5.8 ns.
+proc behind_pad {net pad_net} {
+  while {$net ne $pad_net} {
+    set driver [tree_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate\w*)_[0-9]+$} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc observe_taps {capture pad_net} {
+  set taps {}
+  set pending [list [$capture findITerm D]]
+  set visited {}
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[behind_pad $net $pad_net]} {
+      lappend taps $iterm
+      continue
+    }
+    if {[$net getName] in $visited || [llength $visited] > 64} {
+      continue
+    }
+    lappend visited [$net getName]
+    set driver [tree_driver $net]
+    if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+  return $taps
+}
+
+set ::observe_taps {}
+set observed_pins {
+  clk pix_clk scan_en res_ready spi_sclk spi_cs_n spi_mosi pix_lval pix_fval
+  pix_data0 pix_data1 pix_data2 pix_data3 pix_data4
+  pix_data5 pix_data6 pix_data7 pix_data8 pix_data9
+}
+foreach pin $observed_pins {
+  set pad_net [[[$block findInst u_pad_$pin] findITerm p2c] getNet]
+  set capture NULL
+  foreach inst [$block getInsts] {
+    if {[string match u_bsr_$pin.serial_out* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set capture $inst
+    }
+  }
+  if {$capture eq "NULL"} {
+    error "cts_post: no boundary capture register for $pin"
+  }
+  set taps [observe_taps $capture $pad_net]
+  if {[llength $taps] == 0} {
+    error "cts_post: no observe tap of $pin found ahead of [$capture getName]"
+  }
+  foreach tap $taps {
+    if {[$tap getNet] ne $pad_net} {
+      puts "cts_post: [[$tap getInst] getName]/[[$tap getMTerm] getName] moved from [[$tap getNet] getName] to [$pad_net getName]"
+      $tap disconnect
+      $tap connect $pad_net
+    }
+    lappend ::observe_taps $tap
+  }
+}
+
 set macro_roots {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -175,18 +260,24 @@ foreach net [$block getNets] {
     continue
   }
   set loads {}
+  set kept 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {$iterm in $::observe_taps} {
+      incr kept
+    } elseif {![$iterm isOutputSignal]} {
       lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
     }
   }
-  if {[llength $loads] <= $fanout_limit} {
+  if {[llength $loads] + $kept <= $fanout_limit} {
     continue
   }
   set driver [tree_driver $net]
   set master [$driver getMaster]
   set loads  [lsort -integer -index 0 $loads]
   set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  if {$groups + $kept > $fanout_limit} {
+    error "cts_post: [$net getName] needs $groups branches beside $kept observe taps"
+  }
   for {set group 0} {$group < $groups} {incr group} {
     set buffer [odb::dbInst_create $block $master "[$net getName]_split_$group"]
     set branch [odb::dbNet_create $block "[$net getName]_branch_$group"]
@@ -256,8 +347,20 @@ foreach pad [$block getInsts] {
 set ready_cell [[ord::get_db] findMaster $::env(READY_DELAY_CELL)]
 set ready_pin  [[$block findInst u_pad_res_ready] findITerm p2c]
 set ready_net  [$ready_pin getNet]
+# The boundary cell's tap of res_ready stays on the pad net, ahead of the
+# delay cell, which only the scan modes' hold needs
+set ready_capture NULL
+foreach inst [$block getInsts] {
+  if {[string match u_bsr_res_ready.serial_out* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set ready_capture $inst
+  }
+}
+set ready_taps {}
+if {$ready_capture ne "NULL"} {
+  set ready_taps [observe_taps $ready_capture $ready_net]
+}
 set ready_loads [lmap iterm [$ready_net getITerms] {
-  if {[$iterm isOutputSignal]} { continue }
+  if {[$iterm isOutputSignal] || $iterm in $ready_taps} { continue }
   set iterm
 }]
 set ready_delay [odb::dbInst_create $block $ready_cell ready_hold_delay]
@@ -277,7 +380,7 @@ $ready_delay setPlacementStatus PLACED
 [$ready_delay findITerm VSS] connect [$block findNet VSS]
 $ready_delay setDoNotTouch 1
 $ready_net setDoNotTouch 1
-puts "cts_post: res_ready delayed by [$ready_cell getName] ahead of [llength $ready_loads] loads"
+puts "cts_post: res_ready delayed by [$ready_cell getName] ahead of [llength $ready_loads] loads, [llength $ready_taps] boundary taps left on the pad net"
 
 # --------------------------------------------------------------------------
 # Reset synchronizer inputs
@@ -299,6 +402,14 @@ foreach inst [$block getInsts] {
   }
   if {[$reset_pin getNet] eq "NULL"} {
     error "cts_post: reset synchronizer [$inst getName] has no reset net"
+  }
+
+  # A stage fed straight from the rst_n pad keeps its net free. Held, it
+  # left capture mode's removal from rst_n 2.3 ns short, with no room for
+  # the delay cells that repair puts ahead of the synchronizer.
+  set driver [[$reset_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isPad]} {
+    continue
   }
   [$reset_pin getNet] setDoNotTouch 1
   incr held_resets

@@ -68,6 +68,10 @@ sdc  = ["flow/constraints/shift.sdc"]
 name = "capture"
 sdc  = ["flow/constraints/capture.sdc"]
 
+[[mode]]
+name = "extest"
+sdc  = ["flow/constraints/extest.sdc"]
+
 # --------------------------------------------------------------------------
 # Output pads
 # --------------------------------------------------------------------------
@@ -93,6 +97,13 @@ scheme = "other"
 modes  = ["shift", "capture"]
 from   = ["rst_n"]
 reason = "In scan modes every reset synchronizer is bypassed and the tester drives all register resets from rst_n, timed as a test input against its clock."
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "bist"]
+from   = ["pix_*", "clk", "res_ready", "spi_sclk", "spi_cs_n", "spi_mosi", "u_core.*"]
+to     = ["u_bsr_*"]
+reason = "SAMPLE/PRELOAD takes a snapshot of the live pins and of the core's outputs into the boundary-scan register on a tck edge that has no relation to the functional clocks. The value is only observed, and the capture is asynchronous by design. The timed modes other than extest hold the register unselected (the TAP's boundary_selected at 0), and extest times its capture against tck with the core clocks static."
 
 [[crossing]]
 scheme = "synchroniser"

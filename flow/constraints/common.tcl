@@ -1,58 +1,10 @@
 # ==========================================================================
-# common.tcl : constraints shared by every mode
+# common.tcl : constraints of the functional and scan modes
 # ==========================================================================
 
-# Registers keep their RTL names through synthesis, scan and repair. A
-# pattern that finds no register stops the read, so that a renamed register
-# cannot silently drop an exception.
-proc register_pins {pattern pin} {
-  set pins [get_pins -quiet $pattern/$pin]
-  if {[llength $pins] == 0} {
-    error "register_pins: no register matches $pattern/$pin"
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] board.tcl]
 
 set crossing_bound 8.0
-
-# --------------------------------------------------------------------------
-# Margins
-# --------------------------------------------------------------------------
-
-set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold  0.05 [all_clocks]
-
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-
-# Every cell and macro in use has slow and fast views, so no instance takes
-# the 10% derate for a typical view alone.
-
-# --------------------------------------------------------------------------
-# Board
-# --------------------------------------------------------------------------
-
-# Liberty capacitance is in pF. The tri-state pads are characterized to
-# 10 pF at their pin, 0.25 pF of which is their own, so spi_miso and tdo
-# see 9.5 pF of board.
-set_load             10.0 [all_outputs]
-set_load             9.5  [get_ports {spi_miso tdo}]
-set_input_transition 1.0  [all_inputs]
-
-# --------------------------------------------------------------------------
-# JTAG port
-# --------------------------------------------------------------------------
-
-set tck_budget [expr {0.45 * [get_property [get_clocks tck] period]}]
-
-set_input_delay -clock tck -max $tck_budget [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0.0         [get_ports {tms tdi}]
-
-# TDO leaves on the falling edge and the tester strobes it at the next one
-set_output_delay -clock tck -clock_fall -max $tck_budget [get_ports tdo]
-set_output_delay -clock tck -clock_fall -min 0.0         [get_ports tdo]
 
 # --------------------------------------------------------------------------
 # Crossings between pix_clk and clk
@@ -120,3 +72,22 @@ set_false_path -hold -from [get_clocks clk] -to $bist_done
 set bist_status [register_pins u_core.u_tap.dr_shift* D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $bist_status
 set_false_path -hold -from [get_clocks clk] -to $bist_status
+
+# --------------------------------------------------------------------------
+# Boundary-scan register
+# --------------------------------------------------------------------------
+
+# The output multiplexers select the boundary cells only under EXTEST. Their
+# select is the TAP's extest_select register, which stays 0 outside board
+# test, so the results bus, res_clk and the other outputs are timed through
+# the functional input here. extest.sdc holds the select at 1.
+set_case_analysis 0 [boundary_selects]
+
+# The register is held unselected here, so it neither captures nor shifts.
+# SAMPLE/PRELOAD takes a snapshot of live pins on a tck edge unrelated to
+# the functional clocks, and a bit that changes near that edge may read
+# either value, so no bound makes the capture exact. The camera and
+# res_ready pins also spend 4.0 and 7.5 ns of their budgets against other
+# clocks, more than the 8 ns crossing bound leaves. The capture, shift and
+# update stages are timed against tck in extest.sdc.
+set_case_analysis 0 [register_pins u_core.u_tap.boundary_selected* Q]
