@@ -96,7 +96,7 @@ def directions(macros):
 
 def idcode(macros):
     part = 0xD0A0 + directions(macros) - 12
-    return (0x1 << 28) | (part << 12) | 0x1
+    return (0x2 << 28) | (part << 12) | 0x1
 
 
 def spi_id(macros):
@@ -416,11 +416,12 @@ class Prepared:
 # --------------------------------------------------------------------------
 
 # Chip module named by NETSIM_CHIP in the bench
-def compile_bench(folder, bench, top, sources, chip, defines=(), log_name="compile.log"):
+def compile_bench(folder, bench, top, sources, chip, defines=(), log_name="compile.log", includes=()):
     image = os.path.join(folder, top + ".vvp")
     log = os.path.join(folder, log_name)
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DNETSIM_CHIP=" + chip, "-s", top, "-o", image]
     command += ["-D%s" % define for define in defines]
+    command += ["-I%s" % path for path in includes]
     command += [need_file(bench, "bench")] + list(sources)
     if os.path.exists(image):
         os.remove(image)
