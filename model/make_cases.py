@@ -50,6 +50,9 @@ OP_BIST              = 0x43
 OP_TAP_PAUSE         = 0x44
 OP_TAP_SCAN          = 0x45
 OP_BIST_CLEAR        = 0x46
+OP_BOUNDARY_SAMPLE   = 0x47
+OP_BOUNDARY_EXTEST   = 0x48
+OP_BOUNDARY_RESET    = 0x49
 OP_RES_READY         = 0x50
 OP_FIGURE_START      = 0x60
 OP_FIGURE_END        = 0x61
@@ -62,6 +65,7 @@ TAP_RESET_CYCLES = 6 * 6
 TAP_SHIFT_CYCLES = 50 * 6
 TAP_PAUSE_CYCLES = 120 * 6
 BIST_CYCLES      = 10240 + 64 * 6
+BOUNDARY_CYCLES  = 2500 * 6
 
 FVAL = 1 << 31
 LVAL = 1 << 30
@@ -386,6 +390,38 @@ class Case:
         self.step(OP_BIST_CLEAR)
         self.chip.reset_pin()
         self.cycles += TAP_SHIFT_CYCLES
+
+    # SAMPLE/PRELOAD while the records of a background frame are sent. The
+    # step reads ID once and leaves every register alone.
+    def boundary_sample(self, stream, captures):
+        words = stream.words
+        assert words[0] == 0 and words[-1] == 0
+        self.step(OP_SEND_PIXELS_BG, len(words))
+        self.pixels.extend(words)
+        notes = len(self.chip.notes)
+        timing = self.chip.stream(words, self.period_ps)
+        self.check_notes(notes, False)
+        assert not timing.drop_risk and timing.record_times, "%s: no record to sample" % self.name
+        self.chip.spi_read(ADDR_ID)
+        self.step(OP_BOUNDARY_SAMPLE, captures)
+        self.step(OP_WAIT_PIXELS)
+        stream_cycles, drain = self.account(words, timing)
+        self.cycles += stream_cycles + drain + BOUNDARY_CYCLES
+
+    # EXTEST drives the input pins with test patterns, so the step ends with
+    # an rst_n pulse of the given length
+    def boundary_extest(self, low=20):
+        self.step(OP_BOUNDARY_EXTEST, low)
+        self.chip.reset_pin()
+        self.cycles += BOUNDARY_CYCLES + low + 8
+
+    # TAP reset in EXTEST, with records held by res_ready low. The bench
+    # raises res_ready as the pins return.
+    def boundary_reset(self):
+        assert len(self.chip.records) > self.checked, "%s: no record waiting" % self.name
+        self.step(OP_BOUNDARY_RESET)
+        self.step(OP_RES_READY, 1)
+        self.cycles += TAP_PAUSE_CYCLES
 
     # The bench times a figure from FIGURE_START to the rise of irq, so
     # STATUS is cleared first and the frame is streamed in the background.
@@ -901,8 +937,9 @@ def case_spi():
     return case
 
 
-def case_bist():
-    case = start("bist", enable=False)
+# TAP instructions and BIST, then the boundary-scan register
+def case_tap():
+    case = start("tap", enable=False)
     case.tap_reset()
     case.tap_idcode()
     case.tap_pause()
@@ -916,6 +953,22 @@ def case_bist():
     case.write(ADDR_CONTROL, 0x5)
     case.wait_cycles(600)
     case.send(Stream().frames([small_scene(41, 256, 16, 6)]))
+    finish(case)
+
+    # SAMPLE/PRELOAD while records leave, then BYPASS by unused codes
+    case.boundary_sample(Stream().frames([small_scene(42, 512, 24, 16)]), 6)
+    case.wait_idle()
+    case.check_records()
+
+    # EXTEST, left by rst_n
+    case.boundary_extest()
+    case.read(ADDR_CONTROL, 0)
+    case.write(ADDR_CONTROL, 0x1)
+
+    # TAP reset in EXTEST with records waiting
+    case.res_ready(0)
+    case.send(Stream().frames([small_scene(43, 256, 16, 6)]), res_ready=False)
+    case.boundary_reset()
     finish(case)
     case.end()
     return case
@@ -1332,7 +1385,17 @@ def case_overflow():
     return case
 
 
-# Commands on one label back to back, and first updates over stale records
+# Widest line and the fewest full lines after which one more update reads
+# bit 19 of the stored area
+def bit19_block(width=1024):
+    threshold = model.RESET_CAPTURE & 0x3FF
+    run = model.line_runs(runs_image(width, [[(0, width - 1)]])[0], threshold, 0)[0]
+    area = run[3] - run[2]
+    return width, -(-(1 << 19) // area) + 1
+
+
+# Commands on one label back to back, first updates over stale records,
+# and an area sum past bit 19
 def case_accumulator():
     case = start("accumulator")
 
@@ -1358,6 +1421,15 @@ def case_accumulator():
     below = [(52 + 7 * k, 56 + 7 * k) for k in range(10)]
     case.send(Stream().frames([runs_image(128, [[], [], dots, below])]))
     assert case.chip.labeler.fresh == len(dots)
+
+    # Solid particle the full line wide, one line taller than it takes to
+    # set bit 19 of the area sum, so the last update reads that bit set
+    width, lines = bit19_block()
+    solid = runs_image(width, [[(0, width - 1)]] * lines)
+    case.send(Stream().frames([solid], line_blank=2))
+    area_word = case.chip.records[-1][4 * (model.DIRECTIONS // 2):]
+    area = area_word[0] | (area_word[1] & 0xFF) << 16
+    assert area >> 19 == 1, "%s: area %d does not hold bit 19" % (case.name, area)
     finish(case)
     case.end()
     return case
@@ -1368,7 +1440,7 @@ CASES = {
     "throughput":   case_throughput,
     "merge":        case_merge,
     "spi":          case_spi,
-    "bist":         case_bist,
+    "tap":          case_tap,
     "resets":       case_resets,
     "backpressure": case_backpressure,
     "labels":       case_labels,

@@ -43,7 +43,7 @@ module doorway_pa_tb;
   localparam int          BIST_SLACK         = 16;
   localparam int          BIST_LIMIT         = 60000;
 
-  localparam logic [3:0]  IDCODE_VERSION     = 4'h1;
+  localparam logic [3:0]  IDCODE_VERSION     = 4'h2;
   localparam logic [15:0] IDCODE_PART_BASE   = 16'hD0A0;
   localparam logic [23:0] ID_PREFIX          = 24'hD0A501;
 
@@ -63,8 +63,22 @@ module doorway_pa_tb;
   localparam logic [3:0]  IR_SCAN            = 4'b0010;
   localparam logic [3:0]  IR_BIST_RUN        = 4'b0011;
   localparam logic [3:0]  IR_BIST_STATUS     = 4'b0100;
+  localparam logic [3:0]  IR_SAMPLE          = 4'b0101;
+  localparam logic [3:0]  IR_EXTEST          = 4'b0110;
   localparam logic [3:0]  IR_BYPASS          = 4'b1111;
-  localparam logic [3:0]  IR_UNUSED          = 4'b0110;
+  localparam logic [3:0]  IR_UNUSED          = 4'b0000;
+
+  // boundary-scan register, cell 0 next to tdo
+  localparam int          BSR_LENGTH         = 40;
+  localparam logic [39:0] INPUT_CELLS        = 40'hFF_F801_00E3;
+  localparam logic [39:0] OUTPUT_CELLS       = 40'h00_07FE_FF0C;
+  localparam int          MISO_CELL          = 3;
+  localparam int          MISO_ENABLE_CELL   = 4;
+  localparam int          RES_VALID_CELL     = 17;
+  localparam int          RES_CLK_CELL       = 18;
+  localparam logic [39:0] LENGTH_MARK        = 40'hC3_5A96_1E0F;
+  localparam real         PIN_WINDOW_NS      = 0.1;
+  localparam real         INPUT_SETUP        = 0.45;
 
   // script opcodes
   localparam logic [7:0]  OP_SPI_WRITE         = 8'h01;
@@ -91,6 +105,9 @@ module doorway_pa_tb;
   localparam logic [7:0]  OP_TAP_PAUSE         = 8'h44;
   localparam logic [7:0]  OP_TAP_SCAN          = 8'h45;
   localparam logic [7:0]  OP_BIST_CLEAR        = 8'h46;
+  localparam logic [7:0]  OP_BOUNDARY_SAMPLE   = 8'h47;
+  localparam logic [7:0]  OP_BOUNDARY_EXTEST   = 8'h48;
+  localparam logic [7:0]  OP_BOUNDARY_RESET    = 8'h49;
   localparam logic [7:0]  OP_RES_READY         = 8'h50;
   localparam logic [7:0]  OP_FIGURE_START      = 8'h60;
   localparam logic [7:0]  OP_FIGURE_END        = 8'h61;
@@ -182,6 +199,8 @@ module doorway_pa_tb;
   realtime     spi_released_at;
   logic [3:0]  ir_model;
   logic        tap_in_reset;
+  logic        clocks_held;
+  logic        boundary_active;
 
   logic [15:0] partial_record [$];
   logic [15:0] received_words [$];
@@ -268,6 +287,9 @@ module doorway_pa_tb;
       OP_TAP_PAUSE:         return "TAP_PAUSE";
       OP_TAP_SCAN:          return "TAP_SCAN";
       OP_BIST_CLEAR:        return "BIST_CLEAR";
+      OP_BOUNDARY_SAMPLE:   return "BOUNDARY_SAMPLE";
+      OP_BOUNDARY_EXTEST:   return "BOUNDARY_EXTEST";
+      OP_BOUNDARY_RESET:    return "BOUNDARY_RESET";
       OP_RES_READY:         return "RES_READY";
       OP_FIGURE_START:      return "FIGURE_START";
       OP_FIGURE_END:        return "FIGURE_END";
@@ -281,10 +303,13 @@ module doorway_pa_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // Both clocks stop low while held, so that the boundary-scan steps can
+  // drive them as a board would
   task automatic run_core_clock();
     forever begin
       #(clk_period_ns / 2.0) clk = 1'b1;
       #(clk_period_ns / 2.0) clk = 1'b0;
+      wait (!clocks_held);
     end
   endtask
 
@@ -292,6 +317,7 @@ module doorway_pa_tb;
   task automatic run_pixel_clock();
     #(PIX_PHASE_NS);
     forever begin
+      wait (!clocks_held);
       pix_clk = 1'b1;
       #(pix_period_ps / 2000.0) pix_clk = 1'b0;
       #(pix_period_ps / 2000.0);
@@ -525,20 +551,54 @@ module doorway_pa_tb;
     tap_in_reset = 1'b0;
   endtask
 
-  // From Run-Test/Idle or an Update state, ends in Update-IR
-  task automatic tap_shift_ir(input logic [3:0] instruction);
-    logic       unused;
-    logic [3:0] captured;
+  // tap_step with the pins taken around the rising edge and just before the
+  // falling edge. With drive set, the input pins take the input cells of
+  // inputs 45% of a period before the rising edge.
+  task automatic tap_step_pins(input  logic        tms_value,
+                               input  logic        tdi_value,
+                               input  logic        drive,
+                               input  logic [39:0] inputs,
+                               output logic [39:0] before_rise,
+                               output logic [39:0] after_rise,
+                               output logic [39:0] before_fall);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_PERIOD_NS * (0.5 - INPUT_SETUP) - 1.0);
+    if (drive)
+      drive_input_cells(inputs);
+    #(TCK_PERIOD_NS * INPUT_SETUP - PIN_WINDOW_NS);
+    before_rise = pin_cells();
+    #(PIN_WINDOW_NS);
+    tck = 1'b1;
+    #(PIN_WINDOW_NS);
+    after_rise = pin_cells();
+    #(TCK_PERIOD_NS / 2.0 - PIN_WINDOW_NS);
+    before_fall = pin_cells();
+    tck = 1'b0;
+    #1;
+  endtask
+
+  // From Run-Test/Idle or an Update state, ends in Update-IR, with the pins
+  // just before the falling edge there
+  task automatic tap_shift_ir_pins(input logic [3:0] instruction, output logic [39:0] before_update);
+    logic        unused;
+    logic [3:0]  captured;
+    logic [39:0] ignored;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < 4; i++)
       tap_step(i == 3, instruction[i], captured[i]);
-    tap_step(1'b1, 1'b0, unused);
+    tap_step_pins(1'b1, 1'b0, 1'b0, '0, ignored, ignored, before_update);
     ir_model = instruction;
     if (captured !== 4'b0001)
       fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] instruction);
+    logic [39:0] unused;
+    tap_shift_ir_pins(instruction, unused);
   endtask
 
   // From Run-Test/Idle or an Update state, ends in Run-Test/Idle
@@ -800,6 +860,565 @@ module doorway_pa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Boundary scan
+  // --------------------------------------------------------------------------
+
+  // Pins around one scan of the boundary-scan register. The spi_miso enable
+  // shows only when the keeper is flipped, which is done just before and
+  // just after the capture step.
+  typedef struct packed {
+    logic [39:0] before_capture;
+    logic [39:0] after_capture;
+    logic        released_before;
+    logic        released_after;
+    logic [39:0] before_update;
+    logic [39:0] after_update;
+    logic [39:0] strobe;
+  } boundary_pins_t;
+
+  function automatic string cell_name(input int position);
+    if (position == 39)
+      return "pix_fval";
+    if (position == 38)
+      return "pix_lval";
+    if (position >= 33)
+      return $sformatf("pix_data[%0d]", 37 - position);
+    if (position == 32)
+      return "pix_clk";
+    if (position >= 27)
+      return $sformatf("pix_data[%0d]", 36 - position);
+    if (position >= 19)
+      return $sformatf("res_data[%0d]", 26 - position);
+    if (position >= 8 && position <= 15)
+      return $sformatf("res_data[%0d]", 23 - position);
+    case (position)
+      18:      return "res_clk";
+      17:      return "res_valid";
+      16:      return "res_ready";
+      7:       return "spi_sclk";
+      6:       return "spi_cs_n";
+      5:       return "spi_mosi";
+      4:       return "spi_miso enable";
+      3:       return "spi_miso";
+      2:       return "irq";
+      1:       return "scan_en";
+      default: return "clk";
+    endcase
+  endfunction
+
+  // The pins in cell order. A released spi_miso reads its keeper, and the
+  // enable cell reads 0.
+  function automatic logic [39:0] pin_cells();
+    logic [39:0] cells;
+    cells[39] = pix_fval;
+    cells[38] = pix_lval;
+    for (int k = 0; k < 5; k++)
+      cells[37 - k] = pix_data[k];
+    cells[32] = pix_clk;
+    for (int k = 5; k < 10; k++)
+      cells[36 - k] = pix_data[k];
+    for (int k = 0; k < 8; k++)
+      cells[26 - k] = res_data[k];
+    cells[18] = res_clk;
+    cells[17] = res_valid;
+    cells[16] = res_ready;
+    for (int k = 8; k < 16; k++)
+      cells[23 - k] = res_data[k];
+    cells[7]  = spi_sclk;
+    cells[6]  = spi_cs_n;
+    cells[5]  = spi_mosi;
+    cells[4]  = 1'b0;
+    cells[3]  = spi_miso;
+    cells[2]  = irq;
+    cells[1]  = scan_en;
+    cells[0]  = clk;
+    return cells;
+  endfunction
+
+  function automatic void drive_input_cells(input logic [39:0] cells);
+    pix_fval = cells[39];
+    pix_lval = cells[38];
+    for (int k = 0; k < 5; k++)
+      pix_data[k] = cells[37 - k];
+    pix_clk = cells[32];
+    for (int k = 5; k < 10; k++)
+      pix_data[k] = cells[36 - k];
+    res_ready = cells[16];
+    spi_sclk  = cells[7];
+    spi_cs_n  = cells[6];
+    spi_mosi  = cells[5];
+    scan_en   = cells[1];
+    clk       = cells[0];
+  endfunction
+
+  // Alternating patterns tell neighbouring cells apart
+  function automatic logic [39:0] fixed_pattern(input logic [39:0] mask, input int index);
+    case (index % 4)
+      0:       return mask & 40'h55_5555_5555;
+      1:       return mask & 40'hAA_AAAA_AAAA;
+      2:       return '0;
+      default: return mask;
+    endcase
+  endfunction
+
+  // Walking one, then walking zero, over the cells of mask, then the fixed
+  // patterns
+  function automatic logic [39:0] walk_pattern(input logic [39:0] mask, input int index);
+    logic [39:0] pattern;
+    int          count;
+    int          seen;
+    count = $countones(mask);
+    if (index >= 2 * count)
+      return fixed_pattern(mask, index - 2 * count);
+    pattern = (index < count) ? '0 : mask;
+    seen    = 0;
+    for (int position = 0; position < BSR_LENGTH; position++)
+      if (mask[position]) begin
+        if (seen == index % count)
+          pattern[position] = (index < count);
+        seen++;
+      end
+    return pattern;
+  endfunction
+
+  // The 20 output cells walk with spi_miso driven (cell 4 at 1). The fixed
+  // patterns that follow release spi_miso at 0 and at 1, then drive it.
+  function automatic logic [39:0] output_pattern(input int index);
+    logic [39:0] pattern;
+    int          count;
+    count   = $countones(OUTPUT_CELLS);
+    pattern = walk_pattern(OUTPUT_CELLS, index);
+    pattern[MISO_ENABLE_CELL] = (index < 2 * count) || ((index - 2 * count) % 4 >= 2);
+    return pattern;
+  endfunction
+
+  // Every output pin away from the value it shows now, with spi_miso
+  // switched between released and driven
+  function automatic logic [39:0] opposite_outputs(input logic [39:0] pins, input logic released);
+    logic [39:0] pattern;
+    pattern                   = ~pins & OUTPUT_CELLS;
+    pattern[MISO_ENABLE_CELL] = released;
+    pattern[MISO_CELL]        = 1'b0;
+    return pattern;
+  endfunction
+
+  // From Run-Test/Idle or an Update state to Run-Test/Idle. The pins are
+  // taken around the rising edge in Capture-DR, on either side of the
+  // falling edge in Update-DR, and at the strobe one falling edge later.
+  task automatic boundary_scan(input  int             length,
+                               input  logic [79:0]    data_in,
+                               input  logic           drive,
+                               input  logic [39:0]    inputs,
+                               output logic [79:0]    data_out,
+                               output boundary_pins_t pins);
+    logic        unused;
+    logic [39:0] ignored;
+    logic [39:0] before_rise;
+    logic [39:0] after_rise;
+    logic [39:0] before_fall;
+    logic        released_before;
+    logic        released_after;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    probe_miso(released_before);
+    tap_step_pins(1'b0, 1'b0, drive, inputs, before_rise, after_rise, ignored);
+    probe_miso(released_after);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    pins.before_capture  = before_rise;
+    pins.after_capture   = after_rise;
+    pins.released_before = released_before;
+    pins.released_after  = released_after;
+    tap_step_pins(1'b1, 1'b0, 1'b0, '0, ignored, ignored, before_fall);
+    pins.before_update = before_fall;
+    tap_step_pins(1'b0, 1'b0, 1'b0, '0, before_rise, ignored, before_fall);
+    pins.after_update = before_rise;
+    pins.strobe       = before_fall;
+  endtask
+
+  // Every captured bit equals its pin just before or just after the
+  // capture edge, because the sample is asynchronous to the core. The
+  // spi_miso cells are judged only where both probes agree, and the output
+  // cell only while the pin is driven.
+  function automatic void check_sample(input string label, input logic [39:0] captured,
+                                       input boundary_pins_t pins);
+    for (int position = 0; position < BSR_LENGTH; position++) begin
+      if (position == MISO_CELL || position == MISO_ENABLE_CELL)
+        continue;
+      if (captured[position] !== pins.before_capture[position]
+          && captured[position] !== pins.after_capture[position])
+        fail($sformatf("%s: cell %0d (%s) captured %b, pin %b before the edge and %b after",
+                       label, position, cell_name(position), captured[position],
+                       pins.before_capture[position], pins.after_capture[position]));
+    end
+    if (pins.released_before != pins.released_after)
+      return;
+    if (captured[MISO_ENABLE_CELL] !== !pins.released_before)
+      fail($sformatf("%s: cell 4 (spi_miso enable) captured %b with spi_miso %s", label,
+                     captured[MISO_ENABLE_CELL], pins.released_before ? "released" : "driven"));
+    else if (!pins.released_before && captured[MISO_CELL] !== pins.before_capture[MISO_CELL]
+             && captured[MISO_CELL] !== pins.after_capture[MISO_CELL])
+      fail($sformatf("%s: cell 3 (spi_miso) captured %b, pin %b before the edge and %b after",
+                     label, captured[MISO_CELL], pins.before_capture[MISO_CELL],
+                     pins.after_capture[MISO_CELL]));
+  endfunction
+
+  function automatic void check_inputs(input string label, input logic [39:0] captured,
+                                       input logic [39:0] driven);
+    for (int position = 0; position < BSR_LENGTH; position++)
+      if (INPUT_CELLS[position] && captured[position] !== driven[position])
+        fail($sformatf("%s: cell %0d (%s) captured %b, driven %b", label, position, cell_name(position),
+                       captured[position], driven[position]));
+  endfunction
+
+  // Output pins against the update stages. A released spi_miso reads the
+  // keeper, which rests high.
+  function automatic void check_output_pins(input string label, input logic [39:0] pattern,
+                                            input logic [39:0] pins);
+    logic miso_level;
+    for (int position = 0; position < BSR_LENGTH; position++)
+      if (OUTPUT_CELLS[position] && position != MISO_CELL && pins[position] !== pattern[position])
+        fail($sformatf("%s: %s is %b, expected %b from cell %0d", label, cell_name(position), pins[position],
+                       pattern[position], position));
+    miso_level = pattern[MISO_ENABLE_CELL] ? pattern[MISO_CELL] : 1'b1;
+    if (pins[MISO_CELL] !== miso_level)
+      fail($sformatf("%s: spi_miso reads %b, expected %b from cells 4 and 3", label, pins[MISO_CELL],
+                     miso_level));
+  endfunction
+
+  task automatic check_miso_drive(input string label, input logic [39:0] pattern);
+    logic released;
+    probe_miso(released);
+    if (released === pattern[MISO_ENABLE_CELL])
+      fail($sformatf("%s: spi_miso %s with cell 4 at %b", label, released ? "released" : "driven",
+                     pattern[MISO_ENABLE_CELL]));
+  endtask
+
+  // Both clocks stop low at the end of their current period
+  task automatic hold_clocks();
+    clocks_held = 1'b1;
+    #(2.0 * clk_period_ns + 2.0 * pix_period_ps / 1000.0);
+    if (clk !== 1'b0 || pix_clk !== 1'b0)
+      fatal("clk and pix_clk did not stop low");
+  endtask
+
+  task automatic release_pins();
+    clk         = 1'b0;
+    pix_clk     = 1'b0;
+    pix_data    = 10'h0;
+    pix_lval    = 1'b0;
+    pix_fval    = 1'b0;
+    res_ready   = ready_level;
+    spi_sclk    = 1'b0;
+    spi_cs_n    = 1'b1;
+    spi_mosi    = 1'b0;
+    scan_en     = 1'b0;
+    clocks_held = 1'b0;
+  endtask
+
+  task automatic wait_res_valid(input string reason);
+    int unsigned start_cycle;
+    start_cycle = cycle;
+    while (res_valid !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start_cycle > IDLE_LIMIT)
+        fatal($sformatf("res_valid not seen within %0d cycles %s", IDLE_LIMIT, reason));
+    end
+  endtask
+
+  // SAMPLE on the running chip while records are sent. The first scan is
+  // 80 bits long and must return its first 40 bits after exactly 40 cells.
+  // Every scan preloads a pattern that would drive each output pin, which
+  // SAMPLE/PRELOAD and the BYPASS codes must keep off the pins.
+  task automatic boundary_sample(input int captures);
+    logic [79:0]    shifted;
+    logic [31:0]    identity;
+    logic [39:0]    driving;
+    logic [3:0]     code;
+    logic           released;
+    int             valid_captures;
+    boundary_pins_t pins;
+
+    driving = OUTPUT_CELLS;
+    driving[MISO_ENABLE_CELL] = 1'b1;
+    tap_align();
+    tap_load_ir(IR_SAMPLE);
+
+    // Results bus moving, each scan started while a record is sent
+    valid_captures = 0;
+    for (int i = 0; i < captures; i++) begin
+      wait_res_valid("for SAMPLE");
+      if (i == 0) begin
+        boundary_scan(2 * BSR_LENGTH, {driving, LENGTH_MARK}, 1'b0, '0, shifted, pins);
+        if (shifted[79:40] !== LENGTH_MARK)
+          fail($sformatf("SAMPLE/PRELOAD: bits 40 to 79 shifted out 0x%010h, expected 0x%010h",
+                         shifted[79:40], LENGTH_MARK));
+      end
+      else
+        boundary_scan(BSR_LENGTH, {40'h0, driving}, 1'b0, '0, shifted, pins);
+      check_sample($sformatf("SAMPLE %0d", i), shifted[39:0], pins);
+      if (shifted[RES_VALID_CELL] === 1'b1)
+        valid_captures++;
+    end
+    $display("SAMPLE: %0d captures, %0d with res_valid high", captures, valid_captures);
+    if (valid_captures == 0)
+      fail("res_valid low at every SAMPLE capture");
+
+    // spi_miso driven
+    fork
+      spi_read(REG_ID, identity);
+      begin
+        wait (spi_cs_n === 1'b0);
+        #(20.0 * TCK_PERIOD_NS);
+        boundary_scan(BSR_LENGTH, {40'h0, driving}, 1'b0, '0, shifted, pins);
+      end
+    join
+    if (identity !== {ID_PREFIX, 8'(directions)})
+      fail($sformatf("ID register read 0x%08h during SAMPLE", identity));
+    if (pins.released_before || pins.released_after)
+      fail("spi_miso released around the SAMPLE capture in an SPI read");
+    check_sample("SAMPLE in an SPI read", shifted[39:0], pins);
+
+    // The preload reaches no pin. spi_miso is released within the chip
+    // select gap.
+    #(8.0 * clk_period_ns);
+    probe_miso(released);
+    if (!released)
+      fail("spi_miso driven after a preload under SAMPLE/PRELOAD");
+    expect_res_clock(2);
+
+    // 0000 and the other unused codes
+    for (int value = 0; value < 16; value++) begin
+      if (value >= 1 && value <= 6)
+        continue;
+      code = 4'(value);
+      tap_check_bypass(code);
+      probe_miso(released);
+      if (!released)
+        fail($sformatf("instruction %b: spi_miso driven", code));
+      if (code == IR_UNUSED)
+        expect_res_clock(2);
+    end
+    expect_res_clock(2);
+  endtask
+
+  // EXTEST with the core clocks held, as on a board. Input patterns are
+  // captured under SAMPLE/PRELOAD first. Each EXTEST scan then captures a
+  // walking input pattern and updates a walking output pattern, which must
+  // reach the pins at the falling edge in Update-DR and not before. rst_n
+  // must leave EXTEST alone in test mode and end it at once otherwise.
+  task automatic boundary_extest(input int reset_cycles);
+    logic [79:0]    shifted;
+    logic [63:0]    read_back;
+    logic [39:0]    functional;
+    logic [39:0]    previous;
+    logic [39:0]    outputs;
+    logic [39:0]    inputs;
+    logic [39:0]    before_update;
+    logic [39:0]    driving;
+    logic           released;
+    string          label;
+    boundary_pins_t pins;
+
+    tap_align();
+    if (pixel_remaining != 0)
+      fatal("camera stream running at EXTEST");
+    res_clock_ratio = 0;
+    hold_clocks();
+    boundary_active = 1'b1;
+
+    // Inputs under SAMPLE/PRELOAD
+    tap_load_ir(IR_SAMPLE);
+    for (int i = 0; i < 4; i++) begin
+      inputs = fixed_pattern(INPUT_CELLS, i);
+      boundary_scan(BSR_LENGTH, 80'h0, 1'b1, inputs, shifted, pins);
+      label = $sformatf("SAMPLE inputs %0d", i);
+      check_inputs(label, shifted[39:0], inputs);
+      check_sample(label, shifted[39:0], pins);
+    end
+
+    // Preload
+    functional = pin_cells();
+    probe_miso(released);
+    previous = opposite_outputs(functional, released);
+    boundary_scan(BSR_LENGTH, {40'h0, previous}, 1'b0, '0, shifted, pins);
+    check_sample("SAMPLE before EXTEST", shifted[39:0], pins);
+
+    // EXTEST drives the preload from the falling edge in Update-IR
+    tap_shift_ir_pins(IR_EXTEST, before_update);
+    for (int position = 0; position < BSR_LENGTH; position++)
+      if (OUTPUT_CELLS[position] && before_update[position] !== functional[position])
+        fail($sformatf("EXTEST: %s changed before the falling edge in Update-IR", cell_name(position)));
+    check_output_pins("EXTEST entry after the falling edge in Update-IR", previous, pin_cells());
+    check_miso_drive("EXTEST entry after the falling edge in Update-IR", previous);
+    tap_idle_step();
+    check_output_pins("EXTEST entry", previous, pin_cells());
+
+    // Walking patterns
+    for (int i = 0; i < 44; i++) begin
+      outputs = output_pattern(i);
+      inputs  = walk_pattern(INPUT_CELLS, i);
+      label   = $sformatf("EXTEST %0d", i);
+      boundary_scan(BSR_LENGTH, {40'h0, outputs}, 1'b1, inputs, shifted, pins);
+      check_inputs(label, shifted[39:0], inputs);
+      check_output_pins({label, " before the falling edge in Update-DR"}, previous, pins.before_update);
+      check_output_pins({label, " after the falling edge in Update-DR"}, outputs, pins.after_update);
+      check_output_pins(label, outputs, pins.strobe);
+      check_miso_drive(label, outputs);
+      previous = outputs;
+    end
+
+    // Length, leaving every output pin at 1
+    driving = OUTPUT_CELLS;
+    driving[MISO_ENABLE_CELL] = 1'b1;
+    boundary_scan(2 * BSR_LENGTH, {driving, LENGTH_MARK}, 1'b0, '0, shifted, pins);
+    if (shifted[79:40] !== LENGTH_MARK)
+      fail($sformatf("EXTEST: bits 40 to 79 shifted out 0x%010h, expected 0x%010h",
+                     shifted[79:40], LENGTH_MARK));
+    check_output_pins("EXTEST length scan", driving, pins.strobe);
+
+    // rst_n in test mode keeps EXTEST, and a scan still updates the pins
+    test_mode = 1'b1;
+    #(TCK_PERIOD_NS);
+    rst_n = 1'b0;
+    discard_partial_record();
+    #(TCK_PERIOD_NS);
+    check_output_pins("rst_n low with test_mode 1", driving, pin_cells());
+    check_miso_drive("rst_n low with test_mode 1", driving);
+    rst_n = 1'b1;
+    #(TCK_PERIOD_NS);
+    test_mode = 1'b0;
+    outputs   = output_pattern(2 * $countones(OUTPUT_CELLS));
+    boundary_scan(BSR_LENGTH, {40'h0, outputs}, 1'b1, INPUT_CELLS, shifted, pins);
+    check_inputs("EXTEST after rst_n in test mode", shifted[39:0], INPUT_CELLS);
+    check_output_pins("EXTEST after rst_n in test mode", outputs, pins.strobe);
+    boundary_scan(BSR_LENGTH, {40'h0, driving}, 1'b0, '0, shifted, pins);
+    check_output_pins("EXTEST before rst_n", driving, pins.strobe);
+
+    // rst_n with test_mode 0 returns the pins at once
+    rst_n = 1'b0;
+    #(PIN_WINDOW_NS);
+    probe_miso(released);
+    if (!released)
+      fail("spi_miso still driven by EXTEST once rst_n is low");
+    if (res_valid !== 1'b0)
+      fail($sformatf("res_valid %b once rst_n is low in EXTEST", res_valid));
+    probe_tdo(released);
+    if (!released)
+      fail("tdo driven once rst_n is low in EXTEST");
+    boundary_active = 1'b0;
+    release_pins();
+    res_clock_ratio = 2;
+    pulse_reset(reset_cycles);
+
+    // IDCODE selected
+    tap_align();
+    tap_shift_dr(32, 64'h0, read_back);
+    if (read_back[31:0] !== idcode_value)
+      fail($sformatf("IDCODE 0x%08h after rst_n in EXTEST, expected 0x%08h", read_back[31:0], idcode_value));
+  endtask
+
+  // TAP reset by TMS from the middle of an EXTEST scan, with a record waiting
+  // behind res_ready low. TCK stops low after the fifth cycle. Its falling
+  // edge in Test-Logic-Reset must return the pins to the core, which then
+  // sends the waiting word at the next res_clk edge.
+  task automatic boundary_tap_reset();
+    logic [79:0]    shifted;
+    logic [63:0]    read_back;
+    logic [39:0]    driving;
+    logic [39:0]    before_reset;
+    logic [15:0]    waiting;
+    logic           irq_level;
+    logic           released;
+    logic           unused;
+    logic           edge_seen;
+    logic           valid_at_edge;
+    logic           ready_at_edge;
+    logic [15:0]    data_at_edge;
+    boundary_pins_t pins;
+
+    tap_align();
+    wait_res_valid("with res_ready low");
+    if (res_ready !== 1'b0)
+      fatal("res_ready high at the EXTEST reset step");
+    waiting   = res_data;
+    irq_level = irq;
+    probe_miso(released);
+    driving = opposite_outputs(pin_cells(), released);
+    driving[RES_CLK_CELL] = 1'b0;
+
+    tap_load_ir(IR_SAMPLE);
+    boundary_scan(BSR_LENGTH, {40'h0, driving}, 1'b0, '0, shifted, pins);
+    check_sample("SAMPLE with a record waiting", shifted[39:0], pins);
+    res_clock_ratio = 0;
+    boundary_active = 1'b1;
+    tap_load_ir(IR_EXTEST);
+    check_output_pins("EXTEST with a record waiting", driving, pin_cells());
+    check_miso_drive("EXTEST with a record waiting", driving);
+
+    // Shift-DR with 39 bits of the same pattern
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < BSR_LENGTH - 1; i++)
+      tap_step(1'b0, driving[i], unused);
+
+    // Exit1-DR with the last bit, Update-DR, Select-DR-Scan, Select-IR-Scan
+    // and Test-Logic-Reset
+    tap_step(1'b1, driving[BSR_LENGTH - 1], unused);
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    tms = 1'b1;
+    #(TCK_PERIOD_NS / 2.0 - 1.0);
+    tck = 1'b1;
+    #(TCK_PERIOD_NS / 2.0 - PIN_WINDOW_NS);
+    before_reset = pin_cells();
+    check_output_pins("Test-Logic-Reset before the falling edge", driving, before_reset);
+    #(PIN_WINDOW_NS);
+    tck = 1'b0;
+
+    // TCK stays low from here
+    #(PIN_WINDOW_NS);
+    if (res_valid !== 1'b1 || res_data !== waiting)
+      fail($sformatf("Test-Logic-Reset: res_valid %b res_data 0x%04h, expected 1 and 0x%04h",
+                     res_valid, res_data, waiting));
+    if (irq !== irq_level)
+      fail($sformatf("Test-Logic-Reset: irq %b, expected %b", irq, irq_level));
+    probe_miso(released);
+    if (!released)
+      fail("Test-Logic-Reset: spi_miso still driven");
+    boundary_active = 1'b0;
+    ready_level     = 1'b1;
+    res_ready       = 1'b1;
+    edge_seen       = 1'b0;
+    fork
+      begin
+        @(result_sample);
+        edge_seen     = 1'b1;
+        valid_at_edge = result_sample.res_valid;
+        ready_at_edge = result_sample.res_ready;
+        data_at_edge  = result_sample.res_data;
+      end
+    join_none
+    #(3.0 * clk_period_ns);
+    if (!edge_seen)
+      fail("no res_clk edge within 3 core cycles of the TAP reset");
+    else if (valid_at_edge !== 1'b1 || ready_at_edge !== 1'b1 || data_at_edge !== waiting)
+      fail($sformatf("first res_clk edge: res_valid %b res_ready %b res_data 0x%04h, expected a transfer of 0x%04h",
+                     valid_at_edge, ready_at_edge, data_at_edge, waiting));
+    ir_model     = IR_IDCODE;
+    tap_in_reset = 1'b1;
+    expect_res_clock(2);
+
+    // IDCODE selected
+    tap_align();
+    tap_shift_dr(32, 64'h0, read_back);
+    if (read_back[31:0] !== idcode_value)
+      fail($sformatf("IDCODE 0x%08h after the TAP reset in EXTEST, expected 0x%08h", read_back[31:0],
+                     idcode_value));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Results receiver
   // --------------------------------------------------------------------------
 
@@ -814,8 +1433,9 @@ module doorway_pa_tb;
     hold_pending = 1'b0;
   endfunction
 
+  // Off while the boundary-scan steps own res_ready and the output pins
   always @(result_sample) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && !boundary_active) begin
 
       // Data held while stalled
       if (hold_pending && !core_reset_pending) begin
@@ -843,7 +1463,8 @@ module doorway_pa_tb;
     // Ready changes half a core cycle after the edge
     @(clk);
     ready_lfsr = {1'b0, ready_lfsr[15:1]} ^ (ready_lfsr[0] ? 16'hB400 : 16'h0000);
-    res_ready  = ready_random ? ready_lfsr[0] : ready_level;
+    if (!boundary_active)
+      res_ready = ready_random ? ready_lfsr[0] : ready_level;
   end
 
   // The write lands a few core cycles after the 40th SCLK edge, so the
@@ -1190,11 +1811,13 @@ module doorway_pa_tb;
     real         budget;
     real         pix_ns;
     real         spi_ns;
+    real         boundary_ns;
     logic [7:0]  opcode;
     logic [31:0] argument;
-    budget = 0.0;
-    pix_ns = DEFAULT_PIX_PS / 1000.0;
-    spi_ns = 42.0 * spi_period_ns;
+    budget      = 0.0;
+    pix_ns      = DEFAULT_PIX_PS / 1000.0;
+    spi_ns      = 42.0 * spi_period_ns;
+    boundary_ns = 4000.0 * TCK_PERIOD_NS;
     for (int i = 0; i < script_length; i++) begin
       opcode   = script_memory[i][63:56];
       argument = script_memory[i][31:0];
@@ -1208,6 +1831,8 @@ module doorway_pa_tb;
         OP_TAP_RESET, OP_TAP_IDCODE:                        budget += 200.0 * TCK_PERIOD_NS;
         OP_BIST:                                            budget += BIST_LIMIT * clk_period_ns;
         OP_TAP_PAUSE, OP_TAP_SCAN, OP_BIST_CLEAR:           budget += 400.0 * TCK_PERIOD_NS;
+        OP_BOUNDARY_SAMPLE, OP_BOUNDARY_RESET:              budget += (IDLE_LIMIT + 1000) * clk_period_ns + boundary_ns;
+        OP_BOUNDARY_EXTEST:                                 budget += real'(argument) * clk_period_ns + boundary_ns;
         OP_FIGURE_END:                                      budget += FIGURE_LIMIT * clk_period_ns;
         default:                                            budget += 10.0 * clk_period_ns;
       endcase
@@ -1329,6 +1954,15 @@ module doorway_pa_tb;
       OP_BIST_CLEAR:
         tap_bist_clear();
 
+      OP_BOUNDARY_SAMPLE:
+        boundary_sample(argument);
+
+      OP_BOUNDARY_EXTEST:
+        boundary_extest(argument);
+
+      OP_BOUNDARY_RESET:
+        boundary_tap_reset();
+
       OP_RES_READY: begin
         ready_level  = argument[0];
         ready_random = argument[1];
@@ -1392,6 +2026,8 @@ module doorway_pa_tb;
     spi_released_at    = 0.0;
     ir_model           = IR_IDCODE;
     tap_in_reset       = 1'b1;
+    clocks_held        = 1'b0;
+    boundary_active    = 1'b0;
     received_records   = 0;
     consumed_records   = 0;
     expected_next      = 0;
