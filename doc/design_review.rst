@@ -17,9 +17,11 @@ accumulator lanes' loop logic was rebuilt after a sign-off timing report,
 and was checked against the budgets of the specification's section 8.2 in
 the same way. Rows D1 to D5 are the review of the 16-direction derivative
 ``doorway_pa_d16`` (specification, section 12), read against the
-requirements across the whole design. The table gives the fix that
-the specification now holds and the bench run or flow run that covers it.
-Bench runs are named by their ``+test`` argument.
+requirements across the whole design. Rows B1 to B5 are the review of
+the boundary-scan register that release 1.3 adds to both chips, read
+against IEEE 1149.1, the board test and the flow. The table gives the fix
+that the specification now holds and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 2 Findings
 ==========
@@ -214,8 +216,9 @@ The findings, their fixes and their cover are listed in this table.
      - The derivative is a second chip with its own sign-off
        (``make signoff DIRECTIONS=16``), and ``make signoff`` stays the
        12-direction chip's. The IDCODE part number follows ``DIRECTIONS``,
-       so the 12-direction chip keeps 0x1D0A0001 and its synthesized
-       netlist.
+       so the 12-direction chip kept 0x1D0A0001 and its synthesized
+       netlist in release 1.2. Release 1.3 sets the version field to 2 in
+       both chips.
      - hash of the 12-direction synthesized netlist against release 1.1's;
        every bench run reads the IDCODE of the chip it runs on
    * - D3
@@ -249,3 +252,63 @@ The findings, their fixes and their cover are listed in this table.
        2.5% of headroom under the outline limit.
      - floorplan script's printed outline and ``make utilization`` on the
        derivative's final database
+   * - B1
+     - high
+     - In EXTEST the tester leaves with five TCK cycles with TMS high and
+       then stops ``tck``. A TAP that sets the instruction only on a
+       rising edge in Test-Logic-Reset keeps the output pins on the
+       boundary-scan register for as long as ``tck`` stays stopped, and
+       makes every instruction take effect one rising edge after
+       Update-IR.
+     - The instruction register and its decodes are loaded on the falling
+       edge of ``tck`` in Update-IR. They return to IDCODE on the falling
+       edge in Test-Logic-Reset, and asynchronously with the TAP's reset.
+       The test procedures give the falling edge as the moment an
+       instruction takes effect.
+     - ``boundary`` (TAP reset in mid-EXTEST with ``tck`` then stopped,
+       pins functional, a results transfer in the next core cycle); the
+       same sequence in the boundary-scan simulation of the final netlist,
+       ``make boundary-sim``
+   * - B2
+     - high
+     - An ``extest`` mode clocked by ``tck`` alone leaves thousands of
+       register clock pins unclocked, and defining the core clocks in it
+       fails the divided clock's period check, because the locked limits
+       give it a period only in the other modes. Outputs updated on the
+       falling edge and timed against the next rising edge keep 2.25 ns,
+       while the 30 mA pad needs about 4.1 ns into 10 pF.
+     - ``extest.sdc`` holds ``clk``, ``pix_clk`` and the divided clock
+       constant by case analysis, with the reason beside it. Their paths
+       into the boundary cells are timed in ``func`` and ``bist``, and in
+       the scan modes, as SAMPLE crossings. The output pins are timed
+       against the following falling edge of ``tck``.
+     - sign-off timing, with its constrained and sdc items, in all five
+       modes of each chip
+   * - B3
+     - high
+     - With no TRST pin and no pull-up in the pads, a floating ``tdi`` that
+       settles low loads 0000 in an instruction scan. Were 0000 EXTEST,
+       the pins would be taken from the function, and ``spi_miso`` could
+       fight another slave on the SPI net.
+     - 0000 stays BYPASS, and EXTEST is 0110 and SAMPLE/PRELOAD 0101. The
+       board conditions (pull-ups on ``tms`` and ``tdi``, ``rst_n`` low at
+       power-up, then the compliance pattern) are stated.
+     - bench run shifting 0000 into the instruction register (one-bit
+       BYPASS, pins functional); the BSDL files and the integration notes
+   * - B4
+     - medium
+     - The IDCODE manufacturer field is 0, which is not an assigned JEDEC
+       code.
+     - The field stays 0 and is listed as open in the specification, the
+       BSDL files and the README until the customer's JEP106 code is
+       entered.
+     - bench reading of each chip's IDCODE (0x2D0A0001 and 0x2D0A4001)
+   * - B5
+     - medium
+     - A flow that restitches the boundary-scan register from the pad order
+       breaks the equivalence of the final netlist with the RTL, and the
+       RTL testbench no longer sees the order it checks.
+     - The RTL wires the order from the pad order. The flow only checks
+       it against the placed pads and fails on any difference.
+     - ``make boundary-order`` and its twin ``make boundary-order-fails``
+       (two pads swapped); ``make boundary-sim`` on the final netlist

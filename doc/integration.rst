@@ -14,7 +14,7 @@ pinout (``doc/pinout.rst``) gives every pad with its bond-pad centre, and
 the test specification (``doc/test.rst``) the production test. The
 16-direction chip ``doorway_pa_d16`` fits the same board with the same
 pins and pad order on a deeper die (specification, section 12). Its
-pinout is ``doc/pinout_d16.rst``, its IDCODE 0x1D0A4001, and its views
+pinout is ``doc/pinout_d16.rst``, its IDCODE 0x2D0A4001, and its views
 carry its own name in place of ``doorway_pa`` in every file, cell and
 library name, so both chips can stand in one library. Figures
 marked r25 come from the release run of the database of record
@@ -194,7 +194,7 @@ below.
      - all
      - everything, configuration to its defaults, and the TAP while
        ``test_mode`` is 0
-     - the TAP while ``test_mode`` is 1
+     - the TAP while ``test_mode`` is 1, the boundary-scan register
    * - ``CAM_RESET`` (CONTROL bit 1)
      - ``pix_clk``
      - capture unit and its settings copy, both run FIFO pointers, and the
@@ -208,8 +208,8 @@ below.
      - configuration, STATUS, capture unit, BIST results
    * - TAP reset (five TCK cycles with TMS high)
      - ``tck``
-     - instruction to IDCODE, scan selection off
-     - BIST results
+     - instruction to IDCODE, scan selection and EXTEST off
+     - BIST results, the boundary-scan register
 
 5 Software sequence
 ===================
@@ -258,13 +258,72 @@ so ``rst_n`` or ``SOFT_RESET`` must follow it before images are processed.
 7 Test
 ======
 
+7.1 Production test
+-------------------
+
 Scan and BIST are controlled through the TAP, as the test specification
-describes. The TAP has no boundary-scan register, so EXTEST and
-SAMPLE/PRELOAD are not provided and the board interconnect cannot be
-tested through it. On a board JTAG chain the chip shows its IDCODE after a
-TAP reset and a one-bit BYPASS register for every other instruction but
-BIST_STATUS. There is no TRST pin. The TAP is reset by TMS or by ``rst_n``
-while ``test_mode`` is 0.
+describes. On a board JTAG chain the chip shows its IDCODE after a TAP
+reset, its 40-bit boundary-scan register in SAMPLE/PRELOAD and EXTEST, and
+a one-bit BYPASS register in every other instruction but BIST_STATUS.
+There is no TRST pin. The TAP is reset by TMS or by ``rst_n`` while
+``test_mode`` is 0.
+
+7.2 Board test
+--------------
+
+The boundary-scan register lets a board tester drive the chip's output
+pins and observe its input pins (test specification, section 5). The chip
+meets IEEE 1149.1 under the board conditions below.
+
+- ``tms`` and ``tdi`` are pulled up, because the pads have no pull-up.
+- ``rst_n`` is low at power-up with ``test_mode`` 0, which resets the TAP.
+- ``test_mode`` is held at 0 and ``rst_n`` at 1 for the whole board test.
+  These are the compliance-enable pins. ``rst_n`` low resets the TAP and
+  ends EXTEST, and with ``test_mode`` 1 ``rst_n`` no longer resets the TAP.
+
+The BSDL files ``doc/doorway_pa.bsd`` and ``doc/doorway_pa_d16.bsd``,
+generated from the placed design, describe each chip for the board tool.
+The IDCODE manufacturer field (bits 11 to 1) is still open. The chip and
+both files hold 0 there, which is not an assigned JEDEC code, until the
+customer's JEP106 code is entered.
+
+The board nets reach the register as listed below. The pinout gives each
+pin's cell numbers.
+
+.. list-table:: Board nets in the board test
+   :header-rows: 1
+
+   * - Pins
+     - Board test
+   * - ``pix_data[9:0]``, ``pix_lval``, ``pix_fval``, ``pix_clk``,
+       ``res_ready``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``clk``,
+       ``scan_en``
+     - observed by an input cell
+   * - ``res_data[15:0]``, ``res_clk``, ``res_valid``, ``irq``
+     - driven by an output cell in EXTEST
+   * - ``spi_miso``
+     - driven by an output cell in EXTEST, or left in high impedance by
+       its control cell
+   * - ``rst_n``, ``test_mode``
+     - not testable, because they hold the compliance pattern
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``
+     - not testable through the register, because they are the TAP's own
+       pins
+
+The output cells capture the core's values rather than their pins, so a
+driven net is checked at the devices that receive it.
+
+``tck`` runs at up to 20 MHz. The tester timing is given in the test
+specification (section 5.3). Between two devices on one chain, an output
+changes on the falling edge in Update-DR and is captured at least two and
+a half TCK periods later, at the rising edge in Capture-DR.
+
+The board test is left with five TCK cycles with TMS high, the last of
+them ending with ``tck`` low. The output pins return to their functional
+drivers on the falling edge of ``tck`` in Test-Logic-Reset. The core has
+meanwhile taken the test patterns on its inputs, SPI and camera pins
+among them, as ordinary signals, so ``rst_n`` is pulsed before the board
+is used.
 
 8 Timing views
 ==============

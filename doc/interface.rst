@@ -277,11 +277,135 @@ Reads and writes of CONTROL, CAPTURE and BINNING take effect in the core
 immediately, except the capture settings, which take effect from the next
 accepted frame.
 
-6 TAP
-=====
+6 TAP and boundary scan
+=======================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
-boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided.
-``tdo`` changes on falling edges of ``tck``, and the tester strobes it at
-the following falling edge. The instructions, the IDCODE value and the
-BIST status register are given in the test specification (section 2).
+6.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and a
+boundary-scan register of 40 cells on the signal pins, selected by
+SAMPLE/PRELOAD (0101) and EXTEST (0110). ``tdo`` changes on falling edges
+of ``tck``, and the tester strobes it at the following falling edge. An
+instruction takes effect on the falling edge of ``tck`` in Update-IR. The
+instructions, the IDCODE value, the BIST status register, the cells of the
+boundary-scan register and the test procedures are given in the test
+specification (sections 2 and 5).
+
+6.2 Pins in each instruction
+----------------------------
+
+The pins show the values below in each instruction. Output pins are
+``res_data``, ``res_clk``, ``res_valid``, ``spi_miso`` and ``irq``, and
+``tdo`` is left out because it belongs to the TAP in every instruction.
+
+.. list-table:: Pins in each instruction
+   :header-rows: 1
+
+   * - Instruction
+     - Output pins
+     - Input pins
+   * - BYPASS, IDCODE, BIST_RUN, BIST_STATUS
+     - functional
+     - functional
+   * - SCAN
+     - functional, and with ``test_mode`` 1 ``res_data[9:0]`` carry the
+       scan outputs
+     - functional, and with ``test_mode`` 1 ``pix_data[9:0]`` are the scan
+       inputs
+   * - SAMPLE/PRELOAD
+     - functional, and the core's values are sampled at Capture-DR
+     - functional, and sampled at Capture-DR
+   * - EXTEST
+     - driven from the update stages, ``spi_miso`` through its control
+       cell
+     - observed at Capture-DR, and still taken by the core
+
+In EXTEST the core keeps running on its own clocks, but none of its
+outputs reaches a pin.
+
+6.3 TAP events
+--------------
+
+The pins and the boundary-scan register change at the TAP events below.
+
+.. list-table:: TAP events
+   :header-rows: 1
+
+   * - Event
+     - Instruction
+     - Output pins
+     - Boundary-scan register
+   * - Falling edge of ``tck`` in Update-IR
+     - loaded from the instruction shift register
+     - follow the new instruction: entering EXTEST drives the update
+       stages, leaving it returns every pin to its functional driver
+     - kept
+   * - Rising edge of ``tck`` in Capture-DR, SAMPLE/PRELOAD or EXTEST
+     - kept
+     - kept
+     - capture stages load the input pins and the core's outputs
+   * - Falling edge of ``tck`` in Update-DR, SAMPLE/PRELOAD or EXTEST
+     - kept
+     - in EXTEST, the new update values
+     - update stages loaded
+   * - Falling edge of ``tck`` in Test-Logic-Reset
+     - IDCODE
+     - functional
+     - kept
+   * - ``rst_n`` low with ``test_mode`` 0
+     - IDCODE at once, held while ``rst_n`` is low
+     - functional at once
+     - kept
+   * - ``rst_n`` low with ``test_mode`` 1
+     - kept
+     - kept
+     - kept
+
+6.4 Concurrent requests
+-----------------------
+
+Where two requests meet, the outcome is as listed below.
+
+.. list-table:: Concurrent requests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - TAP reset by TMS during EXTEST
+     - The pins return to their functional drivers on the falling edge of
+       ``tck`` in Test-Logic-Reset, with no further edge. ``tck`` stopped
+       high in that state leaves them on the register.
+   * - ``rst_n`` low during EXTEST
+     - With ``test_mode`` 0 the TAP is reset at once and the pins are
+       functional, showing the core in reset. With ``test_mode`` 1 the TAP
+       is not reset and EXTEST goes on while the core is reset.
+   * - Instruction change while a pin is driven
+     - The pin changes on the falling edge of ``tck`` in Update-IR. A change
+       from EXTEST to any other instruction returns the pin to its
+       functional driver at that edge. Entering EXTEST drives the update
+       stage's value, which is whatever was last preloaded, so a
+       SAMPLE/PRELOAD scan must come first.
+   * - SAMPLE while the function drives the same pin
+     - SAMPLE captures the functional value at the rising edge of ``tck``
+       in Capture-DR. The capture is asynchronous to the core and has no
+       synchronizer, so a bit that changes within the setup and hold window
+       of that edge may read either value. The function is not disturbed.
+   * - EXTEST while the core is running
+     - The core's outputs are lost and its inputs still reach it, so a
+       record sent while the board drives ``res_ready`` high is lost. The
+       results port's receiver must not take data during EXTEST, because
+       ``res_clk`` and ``res_valid`` then carry test patterns.
+   * - ``spi_miso`` shared with another SPI slave
+     - In EXTEST the control cell (cell 4) sets the pad enable. Its safe
+       value 0 leaves the net in high impedance for the other slave. In
+       every other instruction ``spi_miso`` is driven while ``spi_cs_n`` is
+       low, and is released a few core cycles after ``spi_cs_n`` rises,
+       within the 8 core cycles required between transactions, because
+       the chip select is sampled through a synchronizer.
+   * - Contents of the boundary-scan register
+     - No reset changes them, neither ``rst_n`` nor a TAP reset nor
+       ``SOFT_RESET``. They are unknown after power-up until a data
+       register scan loads them, and are kept from one instruction to the
+       next.

@@ -19,7 +19,7 @@ particle, its maximum Feret diameter, minimum Feret diameter (width) and
 sphericity are derived and binned, with its area, into four 128-bin
 histograms, and its record is sent on a 16-bit results bus. An SPI slave
 configures the chip and reads the histograms. An IEEE 1149.1 TAP controls
-full scan and a memory BIST.
+full scan, a memory BIST and a boundary-scan register on the signal pins.
 
 The chip is built in IHP SG13G2 as one flat level, ``doorway_pa``, pad ring
 included. The core clock is 115 MHz.
@@ -510,8 +510,8 @@ line ends are hidden behind the accumulator's queue.
        FRAMES to RECORDS_DROPPED, histograms, results bus (``res_valid`` low)
      - configuration and STATUS registers, capture unit
    * - TAP reset (five TCK with TMS high)
-     - IR to IDCODE, scan selection off
-     - BIST results
+     - IR to IDCODE, scan selection and EXTEST off
+     - BIST results, boundary-scan register
 
 During a reset no port accepts a transfer: SPI transactions are ignored
 with ``spi_miso`` in high impedance, camera data is not taken, and
@@ -602,14 +602,15 @@ pinout.
 6.1 Scan
 --------
 
-Every register outside the TAP is a scan flop. The ten chains run from
-``pix_data[k]`` to ``res_data[k]`` while ``test_mode`` is 1 and the TAP
-holds SCAN. Each chain passes its pixel-domain flops first, then one
-lockup latch, then its core-domain flops. In scan modes the reset
-synchronizers are bypassed, the results clock is replaced by ``clk``, the
-twelve falling-edge camera registers are clocked on the rising edge of
-``pix_clk`` through a clock multiplexer, and each SRAM wrapper's read
-data comes from its bypass register, which loads on the macro clock::
+Every register outside the TAP and the boundary-scan register is a scan
+flop. The ten chains run from ``pix_data[k]`` to ``res_data[k]`` while
+``test_mode`` is 1 and the TAP holds SCAN. Each chain passes its
+pixel-domain flops first, then one lockup latch, then its core-domain
+flops. In scan modes the reset synchronizers are bypassed, the results
+clock is replaced by ``clk``, the twelve falling-edge camera registers are
+clocked on the rising edge of ``pix_clk`` through a clock multiplexer, and
+each SRAM wrapper's read data comes from its bypass register, which loads
+on the macro clock::
 
     bypass[i] <= din[i] ^ addr[i mod AW] ^ men ^ (i odd ? ren : wen)
 
@@ -662,6 +663,20 @@ The fail flags and the first failing macro use the indices below.
    * - D/2 + 4
      - 10
      - ``hist_store``
+
+6.3 Boundary scan
+-----------------
+
+A boundary-scan register of 40 cells stands between the core and the
+signal pads of the pad-level top, in pad order from ``tdi`` to ``tdo``.
+SAMPLE/PRELOAD and EXTEST select it. Each input pad has an observe-only
+cell, and each output pad a cell whose update stage drives the pad through
+a multiplexer in EXTEST alone. ``spi_miso`` also has a control cell for
+its enable. ``rst_n`` and ``test_mode`` are the compliance-enable pins (1
+and 0) and have no cell, and neither have the four TAP pins. Every cell is
+clocked by ``tck``, has no reset and is in no scan chain. The cells, the
+board conditions and the procedures are given in the test specification
+(section 5).
 
 7 Clocks and modes
 ==================
@@ -716,10 +731,16 @@ bounded to 8.0 ns without clock latency and has no hold check. The bound
 lies below one core period, so the bits of a Gray pointer reach their
 synchronizer less than one cycle of either clock apart.
 
+The capture stages of the boundary-scan register take the input pins and
+the core's outputs into ``tck`` registers with no synchronizer. Only
+SAMPLE/PRELOAD and EXTEST read them, and a bit that changes near the
+capture edge may read either value. These SAMPLE crossings are bounded
+like the crossings above in every mode but ``extest``.
+
 7.2 Modes
 ---------
 
-Sign-off times four modes, each held by the case analysis given in the
+Sign-off times five modes, each held by the case analysis given in the
 table below.
 
 .. list-table:: Timing modes
@@ -742,6 +763,11 @@ table below.
      - ``test_mode`` 1, scan select of the TAP at 1, ``scan_en`` timed as
        an input
      - ``clk``, ``pix_clk`` and ``tck`` at 50 ns
+   * - ``extest``
+     - ``test_mode`` 0, ``rst_n`` 1, ``clk``, ``pix_clk`` and the divided
+       clock at 0, boundary-scan output multiplexers on their update
+       stages
+     - ``tck`` at 50 ns
 
 In ``func`` and ``bist`` the ``clk`` leg of the results clock multiplexer is
 disabled, so that the results registers see only ``res_clk_div``. The SRAM
@@ -766,11 +792,36 @@ paths to the scan flops are checked. Each capture pulses only one of
 and captures in the other. The crossings keep the bounds of section 7.1 in
 this mode too.
 
+``extest`` times the boundary-scan register with the pins under its
+control. In the other four modes the output multiplexers of the register
+are held on their functional input. In a board test ``clk`` and
+``pix_clk`` carry static test values, and no path between the core's
+registers and the pins is used, so ``clk``, ``pix_clk`` and the divided
+clock are held at 0 by case analysis rather than defined. Defined, the
+divided clock would fail its period check, because the sign-off limits
+give it a period only in the other four modes, and left out, they would
+leave the core's register clock pins unclocked. The paths from these
+clocks into the capture stages are timed in the other modes as the SAMPLE
+crossings of section 7.1.
+
+The input pins are timed in ``extest`` like ``tms`` and ``tdi``. An output
+pin changes on the falling edge of ``tck`` in Update-DR and is strobed at
+the following falling edge, as ``tdo`` is (section 7.3). Against the next
+rising edge it would keep 25 - 22.5 - 0.25 = 2.25 ns, while the
+``sg13g2_IOPadOut30mA`` pad alone takes about 4.1 ns into 10 pF. The
+output delays are therefore referred to the falling edge of ``tck``, which
+leaves 27.25 ns.
+
 7.3 JTAG port
 -------------
 
 ``tms`` and ``tdi`` may change up to 22.5 ns (45% of the TCK period) after
-a rising edge of ``tck`` and are sampled at the next rising edge.
+a rising edge of ``tck`` and are sampled at the next rising edge. The TAP
+state changes on the rising edge. The instruction and its decoded selects
+change on the falling edge in Update-IR, and return to IDCODE on the
+falling edge in Test-Logic-Reset and asynchronously while ``rst_n`` is low
+with ``test_mode`` 0. A TAP reset by TMS takes effect on the falling edge
+of its fifth cycle at the latest and needs no further edge of ``tck``.
 ``tdo`` changes on the falling edge of ``tck``, and the tester strobes it
 at the following falling edge, one full period later. A strobe at the next
 rising edge would leave the chip 25 - 22.5 = 2.5 ns after its launching
@@ -1222,8 +1273,8 @@ The two chips differ only where a value follows D, as listed below.
      - 0xD0A5010C
      - 0xD0A50110
    * - IDCODE
-     - 0x1D0A0001
-     - 0x1D0A4001
+     - 0x2D0A0001
+     - 0x2D0A4001
    * - SRAM macros
      - 11
      - 13
@@ -1341,7 +1392,8 @@ flops each (9,505 in all), with one lockup latch where each chain passes
 from ``pix_clk`` to ``clk``. The BIST runs the 13 macros in parallel in
 the same sweep as at D = 12, 10,280 cycles from BIST_RUN to done in the
 testbench. The BIST status register holds 19 bits, with the macro
-indices of ``doc/test.rst``.
+indices of ``doc/test.rst``. The boundary-scan register has the same 40
+cells in the same order as at D = 12.
 
 12.7 Power
 ----------

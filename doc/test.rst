@@ -10,15 +10,17 @@ doorway-pa is tested in two parts. Full scan tests the logic for stuck-at
 faults, with every SRAM replaced by a bypass register of scan flops. A
 March C- BIST tests the 11 SRAM macros at the core clock (13 in the
 16-direction chip ``doorway_pa_d16``). Both are controlled through an
-IEEE 1149.1 TAP. The pads and their bond-pad
-positions are given in the pinout (``doc/pinout.rst``), and the order of
-every scan register in the scan chain map (``doc/chain_map.rst``). Figures
-marked with a run come from that run's database and simulations.
+IEEE 1149.1 TAP, which also serves a boundary-scan register of 40 cells on
+the signal pins for the board test (section 5). The pads and their
+bond-pad positions are given in the pinout (``doc/pinout.rst``), and the
+order of every scan register in the scan chain map
+(``doc/chain_map.rst``). Figures marked with a run come from that run's
+database and simulations.
 
 1 Test pins
 ===========
 
-The pins are used in the two tests as listed below.
+The pins are used in the tests as listed below.
 
 .. list-table:: Pins in test
    :header-rows: 1
@@ -26,36 +28,47 @@ The pins are used in the two tests as listed below.
    * - Pin
      - Scan
      - BIST
+     - Boundary scan
    * - ``test_mode``
      - 1
+     - 0
      - 0
    * - ``scan_en``
      - 1 in shift, 0 in capture
      - 0
+     - observed (cell 1)
    * - ``clk``
      - shift and capture clock, 20 MHz
      - core clock, 115 MHz
+     - observed (cell 0)
    * - ``pix_clk``
      - shift and capture clock, 20 MHz
      - not used
+     - observed (cell 32)
    * - ``rst_n``
      - high in shift, may be pulsed low in a capture
      - pulsed low before the run
+     - low at power-up, then 1
    * - ``pix_data[k]``
      - scan input of chain k (k = 0 to 9)
      - not used
+     - observed
    * - ``res_data[k]``
      - scan output of chain k (k = 0 to 9)
      - not used
+     - driven in EXTEST
    * - ``tck``, ``tms``, ``tdi``, ``tdo``
      - load SCAN
      - load BIST_RUN, read BIST_STATUS
+     - load SAMPLE/PRELOAD and EXTEST, shift the register
    * - other inputs
      - primary inputs, timed like the scan inputs
      - held at a constant level
+     - observed
    * - other outputs
      - primary outputs, strobed like the scan outputs
      - not used
+     - driven in EXTEST
 
 2 TAP
 =====
@@ -64,9 +77,16 @@ The pins are used in the two tests as listed below.
 ----------------
 
 The instruction register is 4 bits long and is shifted least significant
-bit first. Capture-IR loads 0001. A TAP reset selects IDCODE and ends the
-scan selection. The TAP is reset by five rising TCK edges with TMS high,
-and by ``rst_n`` low only while ``test_mode`` is 0. The chip has no TRST
+bit first. Capture-IR loads 0001. The instruction and its decoded selects
+are registers loaded on the falling edge of ``tck`` in Update-IR, so every
+instruction, SCAN and BIST_RUN among them, takes effect on that edge.
+
+A TAP reset selects IDCODE, which ends the scan selection and EXTEST. Five
+TCK cycles with TMS high, each with its rising and its falling edge, take
+the TAP to Test-Logic-Reset from any state, and the instruction becomes
+IDCODE on the falling edge of ``tck`` in that state. No further edge is
+needed, so ``tck`` may stop low there. ``rst_n`` low resets the TAP
+asynchronously, but only while ``test_mode`` is 0. The chip has no TRST
 pin. ``tdo`` changes on the falling edge of ``tck`` and is in high
 impedance outside Shift-IR and Shift-DR.
 
@@ -87,15 +107,15 @@ top bit.
      - IDCODE
      - identification
      - 32
-     - 0x1D0A0001 (``doorway_pa_d16``: 0x1D0A4001)
+     - 0x2D0A0001 (``doorway_pa_d16``: 0x2D0A4001)
      - selected after a TAP reset
    * - 0010
      - SCAN
      - BYPASS
      - 1
      - 0
-     - from Update-IR, with ``test_mode`` 1, the ten chains take
-       ``pix_data[9:0]`` and ``res_data[9:0]``
+     - with ``test_mode`` 1, the ten chains take ``pix_data[9:0]`` and
+       ``res_data[9:0]``
    * - 0011
      - BIST_RUN
      - BYPASS
@@ -108,22 +128,46 @@ top bit.
      - 17
      - the BIST result (section 2.3)
      - none
-   * - 0000, 0101 to 1111
+   * - 0101
+     - SAMPLE/PRELOAD
+     - boundary scan
+     - 40
+     - the input pins and the core's outputs (section 5.1)
+     - none on the pins; Update-DR loads the update stages
+   * - 0110
+     - EXTEST
+     - boundary scan
+     - 40
+     - as SAMPLE/PRELOAD
+     - the output pins and the ``spi_miso`` enable are driven from the
+       update stages
+   * - 1111
+     - BYPASS
+     - BYPASS
+     - 1
+     - 0
+     - none
+   * - 0000, 0111 to 1110
      - BYPASS
      - BYPASS
      - 1
      - 0
      - none
 
-An Update-IR with any code but SCAN ends the scan selection.
+The effects in the last column start and end on the falling edge in
+Update-IR. An instruction other than SCAN ends the scan selection there,
+and one other than EXTEST returns the output pins to their functional
+drivers. 0000 is BYPASS, so an instruction scan with ``tdi`` held low
+takes no pin.
 
 2.2 IDCODE
 ----------
 
-The identification register holds 0x1D0A0001 in ``doorway_pa`` and
-0x1D0A4001 in ``doorway_pa_d16``, with the fields below. The part number
+The identification register holds 0x2D0A0001 in ``doorway_pa`` and
+0x2D0A4001 in ``doorway_pa_d16``, with the fields below. The part number
 is 0xD0A0 plus ``DIRECTIONS`` - 12, so a tester can tell every build of
-the chip apart.
+the chip apart. Version 2 marks the release with the boundary-scan
+register, and earlier releases read version 1.
 
 .. list-table:: IDCODE fields
    :header-rows: 1
@@ -133,16 +177,20 @@ the chip apart.
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x2
    * - 27:12
      - part number
      - 0xD0A0 + ``DIRECTIONS`` - 12 (0xD0A0, 0xD0A4 in ``doorway_pa_d16``)
    * - 11:1
      - manufacturer identity
-     - 0x000, none assigned
+     - 0x000, open
    * - 0
      - fixed
      - 1
+
+The manufacturer field (bits 11 to 1) is 0, which is not an assigned
+JEDEC code. It stays open until the customer's JEP106 code is entered,
+and the BSDL files (section 5.7) carry the same value.
 
 2.3 BIST status register
 ------------------------
@@ -285,8 +333,8 @@ Scan is entered as follows.
 2. ``test_mode`` is set to 1. From here ``rst_n`` no longer resets the TAP.
 3. Five TCK cycles with TMS high, then one with TMS low, take the TAP to
    Run-Test/Idle. SCAN (0010) is shifted into the instruction register.
-   Capture-IR shifts out 0001 at the same time. From Update-IR the chains
-   take the camera and results data pins.
+   Capture-IR shifts out 0001 at the same time. From the falling edge of
+   ``tck`` in Update-IR the chains take the camera and results data pins.
 4. TCK is stopped in Run-Test/Idle with TMS low. A data register scan at
    this point shows the one-bit BYPASS register.
 
@@ -329,9 +377,9 @@ high again.
 3.6 Leaving scan
 ----------------
 
-Five TCK cycles with TMS high reset the TAP and end the scan selection.
-``test_mode`` then returns to 0, and ``rst_n`` must be pulsed before
-functional use.
+Five TCK cycles with TMS high reset the TAP, and the scan selection ends
+on the falling edge of ``tck`` in Test-Logic-Reset. ``test_mode`` then
+returns to 0, and ``rst_n`` must be pulsed before functional use.
 
 4 Memory BIST
 =============
@@ -346,8 +394,9 @@ The BIST is run through the TAP as follows.
    TAP, and is high for at least 16 core cycles before step 3.
 2. Five TCK cycles with TMS high, then one with TMS low, take the TAP to
    Run-Test/Idle.
-3. BIST_RUN (0011) is shifted into the instruction register. The BIST
-   starts at Update-IR.
+3. BIST_RUN (0011) is shifted into the instruction register. The start
+   is requested on the falling edge of ``tck`` in Update-IR and reaches
+   the core clock through a synchronizer.
 4. BIST_STATUS (0100) is shifted into the instruction register, and the
    TAP waits in Run-Test/Idle for the length of the run (section 4.2).
 5. A data register scan of 17 bits reads the status. When done is 0, the
@@ -393,3 +442,407 @@ on clean models, and, with one stuck cell planted in each macro in turn,
 only that macro's fail flag with first_fail equal to its index
 (``runs/netlist_simulations.rst``).
 After a BIST the memory contents are lost.
+
+5 Boundary scan
+===============
+
+5.1 Register
+------------
+
+The boundary-scan register has 40 cells in both chips. It runs from
+``tdi`` around the pad ring in pad order: past the west edge, which holds
+supply pads only, along the south edge from west to east, up the east edge
+from south to north and back along the north edge from east to west to
+``tdo``. Cell 0 is next to ``tdo`` and is shifted out first, and ``tdi``
+enters at cell 39, so the first bit of a 40-bit scan ends in cell 0.
+
+Every cell is clocked by ``tck``. Capture-DR and Shift-DR act on the
+rising edge, and the update stage of an output or control cell loads on
+the falling edge in Update-DR. No cell has a reset, so the register holds
+unknown values after power-up until it is shifted, and no reset changes it
+afterwards. The cells are not scan flops and are in none of the ten scan
+chains.
+
+An input cell (BC_4) observes the pad's output to the core and leaves the
+functional path as it is. An output cell (BC_1) captures the value that the
+core presents to the pad, after its function and scan multiplexers, and
+drives the pad from its update stage in EXTEST through a
+``sg13g2_mux2_2``. The tri-state ``spi_miso`` pad has a control cell for
+its enable as well as an output cell. ``rst_n`` and ``test_mode`` hold the
+compliance pattern (section 5.2) and have no cell, and neither have
+``tck``, ``tms``, ``tdi`` and ``tdo``. Each cell is named after its pad
+with the prefix ``u_bsr_`` (``u_bsr_res_data0``), and the control cell is
+``u_bsr_spi_miso_enable``. In the synthesized netlist an output cell's
+multiplexer is named like ``u_bsr_res_data0.u_mux.u_cell``.
+
+The cells are listed below. The safe value is the one to preload before
+EXTEST when a pin's board net is not under test.
+
+.. list-table:: Boundary-scan register
+   :header-rows: 1
+   :widths: 8 17 17 22 24 12
+
+   * - Cell
+     - Pin
+     - Kind (BSDL)
+     - Capture-DR loads
+     - Update stage drives in EXTEST
+     - Safe value
+   * - 0
+     - ``clk``
+     - BC_4, clock
+     - the pin
+     - no update stage
+     - none
+   * - 1
+     - ``scan_en``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 2
+     - ``irq``
+     - BC_1, output2
+     - the core's ``irq``
+     - the pin
+     - 0
+   * - 3
+     - ``spi_miso``
+     - BC_1, output3
+     - the core's ``spi_miso``
+     - the pin, while cell 4 holds 1
+     - 0
+   * - 4
+     - ``spi_miso`` enable
+     - BC_1, control
+     - the core's ``spi_miso`` enable
+     - the pad enable, 1 drives and 0 leaves the pin in high impedance
+     - 0
+   * - 5
+     - ``spi_mosi``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 6
+     - ``spi_cs_n``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 7
+     - ``spi_sclk``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 8
+     - ``res_data[15]``
+     - BC_1, output2
+     - the core's ``res_data[15]``
+     - the pin
+     - 0
+   * - 9
+     - ``res_data[14]``
+     - BC_1, output2
+     - the core's ``res_data[14]``
+     - the pin
+     - 0
+   * - 10
+     - ``res_data[13]``
+     - BC_1, output2
+     - the core's ``res_data[13]``
+     - the pin
+     - 0
+   * - 11
+     - ``res_data[12]``
+     - BC_1, output2
+     - the core's ``res_data[12]``
+     - the pin
+     - 0
+   * - 12
+     - ``res_data[11]``
+     - BC_1, output2
+     - the core's ``res_data[11]``
+     - the pin
+     - 0
+   * - 13
+     - ``res_data[10]``
+     - BC_1, output2
+     - the core's ``res_data[10]``
+     - the pin
+     - 0
+   * - 14
+     - ``res_data[9]``
+     - BC_1, output2
+     - the core's ``res_data[9]``
+     - the pin
+     - 0
+   * - 15
+     - ``res_data[8]``
+     - BC_1, output2
+     - the core's ``res_data[8]``
+     - the pin
+     - 0
+   * - 16
+     - ``res_ready``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 17
+     - ``res_valid``
+     - BC_1, output2
+     - the core's ``res_valid``
+     - the pin
+     - 0
+   * - 18
+     - ``res_clk``
+     - BC_1, output2
+     - the core's ``res_clk``
+     - the pin
+     - 0
+   * - 19
+     - ``res_data[7]``
+     - BC_1, output2
+     - the core's ``res_data[7]``
+     - the pin
+     - 0
+   * - 20
+     - ``res_data[6]``
+     - BC_1, output2
+     - the core's ``res_data[6]``
+     - the pin
+     - 0
+   * - 21
+     - ``res_data[5]``
+     - BC_1, output2
+     - the core's ``res_data[5]``
+     - the pin
+     - 0
+   * - 22
+     - ``res_data[4]``
+     - BC_1, output2
+     - the core's ``res_data[4]``
+     - the pin
+     - 0
+   * - 23
+     - ``res_data[3]``
+     - BC_1, output2
+     - the core's ``res_data[3]``
+     - the pin
+     - 0
+   * - 24
+     - ``res_data[2]``
+     - BC_1, output2
+     - the core's ``res_data[2]``
+     - the pin
+     - 0
+   * - 25
+     - ``res_data[1]``
+     - BC_1, output2
+     - the core's ``res_data[1]``
+     - the pin
+     - 0
+   * - 26
+     - ``res_data[0]``
+     - BC_1, output2
+     - the core's ``res_data[0]``
+     - the pin
+     - 0
+   * - 27
+     - ``pix_data[9]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 28
+     - ``pix_data[8]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 29
+     - ``pix_data[7]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 30
+     - ``pix_data[6]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 31
+     - ``pix_data[5]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 32
+     - ``pix_clk``
+     - BC_4, clock
+     - the pin
+     - no update stage
+     - none
+   * - 33
+     - ``pix_data[4]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 34
+     - ``pix_data[3]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 35
+     - ``pix_data[2]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 36
+     - ``pix_data[1]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 37
+     - ``pix_data[0]``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 38
+     - ``pix_lval``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+   * - 39
+     - ``pix_fval``
+     - BC_4, input
+     - the pin
+     - no update stage
+     - none
+
+The pinout gives each pin's cell numbers.
+
+5.2 Compliance and board conditions
+-----------------------------------
+
+``rst_n`` and ``test_mode`` are the compliance-enable pins, and the
+compliance pattern is ``rst_n`` 1 and ``test_mode`` 0. The chip has no TRST
+pin and its input pads have no pull-up, so it meets IEEE 1149.1 only under
+the board conditions below.
+
+- ``tms`` and ``tdi`` are pulled up on the board.
+- ``rst_n`` is low at power-up with ``test_mode`` 0, which resets the TAP.
+- ``rst_n`` is then 1 and ``test_mode`` 0 for as long as the TAP is used.
+
+With ``rst_n`` low and ``test_mode`` 0 the TAP is held in reset, and with
+``test_mode`` 1 ``rst_n`` no longer resets it. Because the two pins must
+hold the compliance pattern, they have no cell, and the board interconnect
+to them cannot be tested through the register. Neither can the
+interconnect to the four TAP pins.
+
+5.3 Tester timing
+-----------------
+
+Boundary scan runs at up to 20 MHz with the timing below. The tester
+strobes the output pins as it strobes ``tdo``, at the falling edge after
+the one that changed them. A strobe at the next rising edge, half a period
+after the change, would leave 2.5 ns beyond the 45% budget, less than an
+output pad needs into 10 pF (specification, section 7.2).
+
+.. list-table:: Boundary-scan tester timing
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Period of ``tck``
+     - at least 50 ns (20 MHz)
+   * - ``tms`` and ``tdi`` change
+     - 0 to 22.5 ns after the rising edge of ``tck``
+   * - Input pins change
+     - 0 to 22.5 ns (45% of the period) after a falling edge of ``tck``,
+       as the driving devices update their cells in Update-DR, and are
+       captured at the next rising edge in Capture-DR
+   * - Output pins change
+     - after the falling edge of ``tck`` in Update-DR, or in Update-IR when
+       EXTEST is entered
+   * - Output pins strobed
+     - at the next falling edge of ``tck`` after the change
+   * - ``tdo`` strobed
+     - at the falling edge after the one that launched it
+
+5.4 SAMPLE/PRELOAD
+------------------
+
+SAMPLE/PRELOAD takes a snapshot of the input pins and of the core's
+outputs while the chip works, and loads the update stages before EXTEST.
+It is run as follows.
+
+1. Five TCK cycles with TMS high, then one with TMS low, take the TAP to
+   Run-Test/Idle.
+2. SAMPLE/PRELOAD (0101) is shifted into the instruction register. From
+   the falling edge of ``tck`` in Update-IR the register lies between
+   ``tdi`` and ``tdo``. Every pin keeps its function.
+3. A data register scan of 40 bits is made. At the rising edge of ``tck``
+   in Capture-DR each input cell takes its pin and each output and
+   control cell the core's value for its pad, and these bits are shifted
+   out. The 40 bits shifted in at the same time load the update stages on
+   the falling edge in Update-DR. They reach no pin in this instruction.
+
+The sample is taken asynchronously to the core and without a
+synchronizer, so a bit that changes within the setup and hold window of
+the capture edge may read either value. The function is not disturbed.
+
+5.5 EXTEST
+----------
+
+EXTEST drives the output pins from the register and observes the input
+pins. It is run as follows.
+
+1. SAMPLE/PRELOAD is shifted into the instruction register, and a 40-bit
+   data register scan preloads the first pattern, with the safe value in
+   every cell whose net is not under test (section 5.4). The update stages
+   have no reset, and entering EXTEST drives whatever they hold, so this
+   step must come first.
+2. EXTEST (0110) is shifted into the instruction register. On the falling
+   edge of ``tck`` in Update-IR every output pin takes the value of its
+   update stage, and ``spi_miso`` is driven when cell 4 holds 1 and left in
+   high impedance when it holds 0.
+3. Each data register scan captures the input pins at the rising edge in
+   Capture-DR, shifts them out and shifts in the next pattern, which
+   reaches the output pins on the falling edge in Update-DR.
+
+The output and control cells capture the core's values in EXTEST too, and
+these bits are masked. The core keeps running on its own clocks and takes
+its inputs from the pins as usual, but none of its outputs reaches a pin.
+
+5.6 Leaving EXTEST
+------------------
+
+Five TCK cycles with TMS high take the TAP to Test-Logic-Reset. The
+instruction becomes IDCODE on the falling edge of ``tck`` in that state, and
+every output pin returns to its functional driver at the same edge, with no
+further edge of ``tck``. The fifth cycle must include its falling edge,
+because ``tck`` stopped high in Test-Logic-Reset leaves the pins on the
+register. Loading any other instruction ends EXTEST on the falling edge in
+Update-IR, and ``rst_n`` low with ``test_mode`` 0 ends it at once.
+
+The core has taken the test patterns on its input pins, SPI and camera
+pins among them, as ordinary signals. ``rst_n`` is therefore pulsed before
+functional use.
+
+5.7 BSDL files
+--------------
+
+The BSDL files ``doc/doorway_pa.bsd`` and ``doc/doorway_pa_d16.bsd``
+describe the TAP and the register of each chip, with the instruction codes,
+the IDCODE, the compliance pattern and the cells of section 5.1. They are
+generated from the placed design.

@@ -48,8 +48,10 @@ specification states. The camera launches 2 ns after each ``pix_clk`` edge
 (at most 4 ns). The SPI host runs mode 0 at the fastest ``spi_sclk`` and
 changes ``spi_mosi`` and samples ``spi_miso`` at 45% of the period. The
 JTAG host strobes ``tdo`` at the falling edge after the one that launched
-it. The results receiver drives ``res_ready`` at a level set by the script
-or from a pseudo-random sequence.
+it, and the output pins in EXTEST the same way. Input patterns for a
+boundary-scan capture are applied 45% of the TCK period before the rising
+edge in Capture-DR. The results receiver drives ``res_ready`` at a level
+set by the script or from a pseudo-random sequence.
 
 Every run makes the checks below.
 
@@ -71,7 +73,9 @@ A run ends with ``FIGURE cycles`` (core cycles of the run) and
 2.2 Runs
 --------
 
-The runs are selected by ``+test`` and listed below.
+The runs are selected by ``+test`` and listed below. Sign-off accepts at
+most twelve runs, so the boundary-scan steps share the ``tap`` run with
+the other TAP instructions.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -105,10 +109,30 @@ The runs are selected by ``+test`` and listed below.
        two particles. The first line takes all 256 labels, so the run after
        the comb finds none and LABEL_OVERFLOW ends the measurement. Then an
        ordinary frame.
-   * - ``bist``
-     - TAP reset, IDCODE, BYPASS and an unused instruction, BIST_RUN with
+   * - ``tap``
+     - TAP reset, IDCODE, BYPASS with 1111 and 0000, BIST_RUN with
        BIST_STATUS polled until done (pass set, every fail flag clear,
-       first_fail 15), then ``SOFT_RESET`` and an ordinary frame.
+       first_fail 15), then ``SOFT_RESET`` and an ordinary frame. The
+       boundary-scan register follows, seen at the pins only.
+       SAMPLE/PRELOAD is scanned six times while records are sent and once
+       during an SPI read. Each captured bit must equal its pin just
+       before or just after the capture edge, and the records must still
+       match. The register is 40 cells long under SAMPLE/PRELOAD and
+       EXTEST, and 0000 and 0111 to 1110 give the one-bit BYPASS and keep a
+       driving preload off the pins. With ``clk`` and ``pix_clk`` held,
+       four input patterns are captured under SAMPLE/PRELOAD, and 44
+       EXTEST scans walk a one and a zero through the 19 input cells and
+       the 20 output cells, with ``spi_miso`` released and driven through
+       cell 4. Every output keeps its value up to the falling edge in
+       Update-DR (in Update-IR when EXTEST is entered), shows the new one
+       before the next rising edge, and holds it at the falling edge after,
+       where a tester strobes it. ``rst_n`` in test mode leaves EXTEST
+       in place. ``rst_n`` with ``test_mode`` 0 releases ``spi_miso`` and
+       clears ``res_valid`` at once and leaves IDCODE selected. Last, five
+       TCK cycles with TMS high from Shift-DR, with ``tck`` then stopped
+       low, must return the pins at the falling edge in Test-Logic-Reset,
+       and the record word held behind ``res_ready`` low must be sent at
+       the next ``res_clk`` edge.
    * - ``resets``
      - ``rst_n``, ``cam_reset`` alone and ``soft_reset`` alone, each in
        mid-line. ``rst_n`` and ``soft_reset`` are followed by register
@@ -180,7 +204,7 @@ the fixed latency cancels.
      - core cycles per run, every run merging
      - at most 5.0 (23 M runs/s)
    * - ``bist_cycles``
-     - ``bist``
+     - ``tap``
      - core cycles from BIST_RUN to the capture that shows done
      - at least 10,240, at most 16 cycles and 14 TCK periods more, and
        under 50,000
@@ -204,6 +228,18 @@ of the six survivors was traced in the RTL. None changes a pin
 in a way that the specification fixes, so none can be caught by a run that
 checks the pins against the specification. They are listed below with the
 reason.
+
+The boundary-scan register of release 1.3 moves the draw. On its sources
+(``make mutants`` before commit) sign-off caught 25 of 30, one below its
+bar, and 18 of 20. Four mutants fell in the new logic: the shift stage of
+an input cell and of an output cell, a next-state term of the TAP, and
+the functional input of an output multiplexer. The ``tap`` run caught the
+first three and the functional runs the fourth. The five survivors over all modules
+are ``bank_men`` of bank 5 and both bypass folds from the table below, the
+area adder bit described after it, and ``scan_out_mux.sv:18``, the
+chain-end tie cell of chain 9 stuck at 0. That is the value the tie cell
+drives, so no input can show it, but the proof cuts the cell out and
+leaves it undecided.
 
 .. list-table:: Mutant survivors
    :header-rows: 1
