@@ -162,7 +162,11 @@ the other TAP instructions.
    * - ``frames``
      - Seven frames with particles on the shared columns of one frame's last
        line and the next frame's first, a frame two pixels wide and a frame
-       of one line. FRAMES counts them.
+       of one line. Then one solid particle the full 1,024 pixels wide and
+       129 lines tall, with line blanking of 2 pixel clocks. Each line adds
+       4,096 quarter pixels, so the stored area reaches 2^19 after line 128
+       and the update of line 129 reads bit 19 set (area 528,384). Last, a
+       comb of 512 teeth closed by the frame end. FRAMES counts them.
    * - ``overflow``
      - A line of merging runs at the full camera rate (FIFO_OVERFLOW, no
        record), 4,097 lines (LINE_OVERFLOW), each followed by an ordinary
@@ -241,6 +245,11 @@ chain-end tie cell of chain 9 stuck at 0. That is the value the tie cell
 drives, so no input can show it, but the proof cuts the cell out and
 leaves it undecided.
 
+The solid particle of the ``frames`` run (section 2.2) was added for the
+area adder bit. With it, ``make mutants`` on the same draw caught 26 of 30
+and 18 of 20, the adder bit being caught by ``frames``. The four survivors
+over all modules are the other four named above.
+
 .. list-table:: Mutant survivors
    :header-rows: 1
    :widths: 30 70
@@ -288,12 +297,20 @@ leaves it undecided.
        check drawn from it tells the two apart. The values held stable
        matter only with real delays across the crossing.
 
-Sign-off also leaves alive ``saturating_adder.sv:40`` with bit 19 of the
-area field's ``propagate_when_high`` stuck at 1. It changes a sum only when
-the stored area has bit 19 set, which takes a particle of at least 131,072
-pixels, and no run of the chip-level testbench comes near that. The lane
-testbench (section 2.5) kills it in its saturation cases and in its random
-commands, and ``make lane-bench-fails`` runs it as a copy of the adder.
+The mutant ``saturating_adder.sv:40`` holds bit 19 of the area field's
+``propagate_when_high`` at 1. It changes a sum only when the stored area
+has bit 19 set and the operand has it clear, which takes a particle of at
+least 2^19 quarter pixels (131,072 pixels). In the ``frames`` run the solid
+particle reaches 2^19 after line 128, and the update of line 129 then
+drops bit 19, so its record gives area[23:16] as 0x00 against 0x08. A
+copy of the adder with the same fault, written by
+``tests/cases/lanes/break_adder.py --case carry_bit19``, passes the run
+without the particle and fails it with that record at 12 directions. The
+particle lengthens the run from 1.8 s to 9.5 s at 12 directions and from
+2.1 s to 11.9 s at 16 (Verilator, one thread). The lane testbench
+(section 2.5) also kills the mutant in its saturation cases and in its
+random commands, and ``make lane-bench-fails`` runs it as a copy of the
+adder.
 
 2.5 Lane testbench
 ------------------
@@ -374,8 +391,8 @@ value into the sum whatever the first-update select, and the adder's
 bypass term now carries the select.
 
 ``make lane-bench-fails`` builds two copies of ``saturating_adder.sv``,
-one with the sign-off survivor above and one with the saturation of area
-bit 21 removed. Each must fail with a ``LANE FAIL area sums`` line.
+one with the sign-off mutant of section 2.4 and one with the saturation of
+area bit 21 removed. Each must fail with a ``LANE FAIL area sums`` line.
 
 3 Sign-off
 ==========

@@ -1273,6 +1273,15 @@ def case_settings():
     return case
 
 
+# Widest line and the fewest full lines after which one more update reads
+# bit 19 of the stored area
+def bit19_block(width=1024):
+    threshold = model.RESET_CAPTURE & 0x3FF
+    run = model.line_runs(runs_image(width, [[(0, width - 1)]])[0], threshold, 0)[0]
+    area = run[3] - run[2]
+    return width, -(-(1 << 19) // area) + 1
+
+
 def case_frames():
     case = start("frames")
     rng = random.Random(91)
@@ -1288,13 +1297,23 @@ def case_frames():
     case.send(Stream().frames(images, gap=40))
     case.wait_idle()
 
+    # Solid particle the full line wide, one line taller than it takes to
+    # set bit 19 of the area sum, so the last update reads that bit set
+    width, lines = bit19_block()
+    solid = runs_image(width, [[(0, width - 1)]] * lines)
+    case.send(Stream().frames([solid], line_blank=2))
+    area_word = case.chip.records[-1][4 * (model.DIRECTIONS // 2):]
+    area = area_word[0] | (area_word[1] & 0xFF) << 16
+    assert area >> 19 == 1, "%s: area %d does not hold bit 19" % (case.name, area)
+    case.wait_idle()
+
     # The frame end retires the 512 teeth of one particle, a closure check
     # each, with no command for the accumulator until the last closes
     comb = runs_image(1024, [[(0, 1023)], dots_row(1024, 2)])
     case.send(Stream().frames([comb]))
     case.core_busy(True)
     finish(case, hist=False)
-    case.read(ADDR_FRAMES, len(images) + 1)
+    case.read(ADDR_FRAMES, len(images) + 2)
     case.end()
     return case
 
@@ -1385,17 +1404,7 @@ def case_overflow():
     return case
 
 
-# Widest line and the fewest full lines after which one more update reads
-# bit 19 of the stored area
-def bit19_block(width=1024):
-    threshold = model.RESET_CAPTURE & 0x3FF
-    run = model.line_runs(runs_image(width, [[(0, width - 1)]])[0], threshold, 0)[0]
-    area = run[3] - run[2]
-    return width, -(-(1 << 19) // area) + 1
-
-
-# Commands on one label back to back, first updates over stale records,
-# and an area sum past bit 19
+# Commands on one label back to back, and first updates over stale records
 def case_accumulator():
     case = start("accumulator")
 
@@ -1421,15 +1430,6 @@ def case_accumulator():
     below = [(52 + 7 * k, 56 + 7 * k) for k in range(10)]
     case.send(Stream().frames([runs_image(128, [[], [], dots, below])]))
     assert case.chip.labeler.fresh == len(dots)
-
-    # Solid particle the full line wide, one line taller than it takes to
-    # set bit 19 of the area sum, so the last update reads that bit set
-    width, lines = bit19_block()
-    solid = runs_image(width, [[(0, width - 1)]] * lines)
-    case.send(Stream().frames([solid], line_blank=2))
-    area_word = case.chip.records[-1][4 * (model.DIRECTIONS // 2):]
-    area = area_word[0] | (area_word[1] & 0xFF) << 16
-    assert area >> 19 == 1, "%s: area %d does not hold bit 19" % (case.name, area)
     finish(case)
     case.end()
     return case
