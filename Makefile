@@ -149,13 +149,14 @@ ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_S
               ECO_DRIVE_CELL=sg13g2_buf_16 ECO_CLOCK_CELL=sg13g2_buf_16 \
               ECO_MACRO_OUTPUT_PF=0.056 ECO_MACRO_OUTPUT_CELL=sg13g2_buf_8 ECO_GATE_SLEW=2.0 ECO_GATE_PF=0.25 \
               ECO_CLOCK_HOLD=0.25
-# Gate outputs from 100 fF get a buffer beside them. The derivative's second
-# round takes them from 80 fF: in its trial r26 a nor4_2 into 89 fF over
+# Gate outputs from 100 fF get a buffer beside them, and from 80 fF in the
+# second round. In the derivative's trial r26 a nor4_2 into 89 fF over
 # 450 um (1.2 ns of slew) held the labeler's label_overflow_pulse at
 # -0.201 ns after that round, which had only sized cells and swapped pins on
-# the path. The 12-direction chip keeps 100 fF in both rounds.
+# the path. In r29 a nand3_1 into 99 fF held the labeler's candidate_label
+# at -0.413 ns in the 12-direction chip, which had kept 100 fF.
 ECO_DRIVE_PF_1 = 0.1
-ECO_DRIVE_PF_2 = $(if $(filter 16,$(DIRECTIONS)),0.08,0.1)
+ECO_DRIVE_PF_2 = 0.08
 
 eco: $(ECO_GDS)
 

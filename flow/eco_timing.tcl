@@ -476,9 +476,31 @@ close $plan
 # (r15 before the ECO). scan_en is held at 0 in func and bist, so delay in
 # its trunk costs no functional path. res_ready's chain sits behind the
 # held cell at its pad, on its own paths only.
+# A boundary-scan observe tap stays on the pad's net, ahead of the chain:
+# behind scan_en's chain the tap missed extest setup by 2.0 ns (r29).
+proc feeds_boundary_capture {inst depth} {
+  if {[string match u_bsr_*.serial_out* [$inst getName]]} {
+    return 1
+  }
+  if {$depth == 0 || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [feeds_boundary_capture [$load getInst] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc insert_delay_chain {block net masters prefix} {
   set loads [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
+    if {[$iterm isOutputSignal] || [feeds_boundary_capture [$iterm getInst] 5]} { continue }
     set iterm
   }]
   set driver_box [[lindex [lmap iterm [$net getITerms] {

@@ -37,6 +37,14 @@ if {$corner eq "fast"} {
   set_timing_derate -late -data -net_delay  $::env(HOLD_SETUP_GUARD_NETS)
 }
 
+# The boundary register's control nets (boundary_selected and the capture,
+# shift and update enables) are constant in every other mode, so no
+# earlier repair buffered them. In r29 three of them drove 40 to 42 loads
+# around the ring in extest, against the kit's fanout limit of 8.
+if {$mode eq "extest"} {
+  repair_design
+}
+
 puts "hold_repair: $mode at $corner, before"
 report_worst_slack -min
 

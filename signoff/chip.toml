@@ -98,17 +98,19 @@ modes  = ["shift", "capture"]
 from   = ["rst_n"]
 reason = "In scan modes every reset synchronizer is bypassed and the tester drives all register resets from rst_n, timed as a test input against its clock."
 
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["pix_*", "clk", "res_ready", "spi_sclk", "spi_cs_n", "spi_mosi", "u_core.*"]
-to     = ["u_bsr_*"]
-reason = "SAMPLE/PRELOAD takes a snapshot of the live pins and of the core's outputs into the boundary-scan register on a tck edge that has no relation to the functional clocks. The value is only observed, and the capture is asynchronous by design. The timed modes other than extest hold the register unselected (the TAP's boundary_selected at 0), and extest times its capture against tck with the core clocks static."
+# SAMPLE/PRELOAD takes a snapshot of the live pins and of the core's
+# outputs into the boundary-scan register on a tck edge unrelated to the
+# functional clocks, an asynchronous capture by design. It has no entry,
+# because no timed mode holds it: func, bist, shift and capture hold the
+# TAP's boundary_selected at 0, and extest times the capture against tck
+# with the core clocks static. An entry naming the pins made res_ready an
+# asynchronous input in func and matched no crossing (r29).
 
 [[crossing]]
 scheme = "synchroniser"
+modes  = ["func", "bist", "shift", "capture"]
 from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
-reason = "SPI pins from an outside host, sampled by clk through a two-flop synchronizer each."
+reason = "SPI pins from an outside host, sampled by clk through a two-flop synchronizer each. In extest the board drives them against tck into their boundary cells, with clk static."
 
 [[crossing]]
 scheme = "synchroniser"
