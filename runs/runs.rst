@@ -315,3 +315,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.49
      - r28_release_1_2.rst
+   * - r29 boundary-scan trial
+     - 55b1ad1, 70368a7 from the tree stage (tests only)
+     - ECO GDS, whole sign-off, own checks
+     - -0.413 (extest -2.017)
+     - -0.596
+     - 0.099 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.27
+     - r29_boundary_trial.rst
+   * - r30 boundary-scan trial, doorway_pa_d16
+     - 55b1ad1, 70368a7 from the tree stage (tests only)
+     - first ECO round's route, stopped
+     - -0.63 in the ECO's own session before its first round
+     - not read
+     - not read
+     - 0
+     - not run
+     - 1.48
+     - r30_boundary_trial_d16.rst

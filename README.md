@@ -8,7 +8,8 @@ projections onto `DIRECTIONS` directions, and derives maximum Feret
 diameter, width and sphericity at closure. These are binned with the area
 into four 128-bin histograms read over SPI, and every particle record
 leaves on a 16-bit results bus. Production test has full scan in ten
-chains, a March C- BIST over all SRAM macros and an IEEE 1149.1 TAP. The
+chains, a March C- BIST over all SRAM macros and an IEEE 1149.1 TAP, which
+from release 1.3 also serves a 40-cell boundary-scan register. The
 chip is one flat level, `doorway_pa`, with its pad ring, built at
 `DIRECTIONS` = 12 (11 SRAM macros). The same sources build the 16-direction
 derivative `doorway_pa_d16` with 13 SRAM macros (release 1.2 below).
@@ -186,6 +187,73 @@ run.
 - The bench runs take 68 s together in r28 (83 s in r27), over the 40 s
   that sign-off asks.
 
+## Release 1.3 in work: IEEE 1149.1 boundary scan
+
+Release 1.3 adds a boundary-scan register, SAMPLE/PRELOAD (0101) and
+EXTEST (0110) to both chips from the same sources, so that a board can
+test its interconnect to the chip and the test house gets a BSDL
+description. 0000 and every other unused code stay BYPASS. The
+instruction is latched on the falling edge of `tck` in Update-IR and set
+to IDCODE on the falling edge in Test-Logic-Reset, so a TMS reset ends
+EXTEST without a further edge. IDCODE carries version 2 (0x2D0A0001 and
+0x2D0A4001). Its manufacturer field is 0, which is no assigned JEDEC code,
+and stays open until the customer's JEP106 code is entered. The 40 cells
+run from `tdi` around the ring in pad order (`doc/test.rst`, section 5),
+are placed at their pads, and are timed in a fifth sign-off mode,
+`extest`. The BSDL files `doc/doorway_pa.bsd` and `doc/doorway_pa_d16.bsd`
+are generated from the placed design (`make bsdl`), and a third simulation
+of the final netlist (`make boundary-sim`) drives the chip from the BSDL
+alone. `rst_n` and `test_mode` are the compliance-enable pins, and the chip
+claims the standard only with pull-ups on `tms` and `tdi` and `rst_n` low
+at power-up (`doc/integration.rst`).
+
+**Release 1.3 has no release run yet, and neither chip is signed off at
+it.** Releases 1.1 (`doorway_pa`, 1b69811) and 1.2 (`doorway_pa_d16`,
+ffc384d) above stay the chips of record. The first full run of the new
+design, the trial r29 of `doorway_pa` (`runs/r29_boundary_trial.rst`),
+gave SIGNOFF FAIL on crossings, extest fanout, func setup (-0.413 ns at
+the labeler) and extest setup (-2.017 ns at `scan_en`'s cell); 5d4c593
+holds the fixes of all four, not yet run. The derivative's trial r30
+(`runs/r30_boundary_trial_d16.rst`) reached its first ECO round only.
+
+The pinout, the scan chain map and the BSDL file of `doorway_pa` are
+generated from r29's database of record, and those of `doorway_pa_d16`
+from r30's routed database before its ECO. They are drafts of the new
+release until its release runs regenerate them.
+
+The table gives r29's figures against the targets, at 55b1ad1 (70368a7
+for the bench).
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup, func and bist | met at the slow corner | -0.413 ns (`u_labeler.state_q[0]` to `u_pool.candidate_label[1]`, a nand3_1 into 99 fF); 3.145 typical, 3.819 fast | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
+| Setup, extest | 45% of the `tck` period at the pins | -2.017 ns slow, -0.403 typical, 0.465 fast, at `u_bsr_scan_en` | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
+| Setup, shift and capture | 20 MHz test clock | 4.258 ns slow | r29, 55b1ad1, sign-off | met |
+| Hold, every mode | 0.05 ns uncertainty | 0.311 slow, 0.179 typical, 0.099 fast (extest 0.102 fast) | r29, 55b1ad1, sign-off | met |
+| Loops | 0.3 ns before the ECO | `g_bank[0..5]` 1.290, 1.319, 1.311, 0.321, 0.684, 0.336, area 1.029, `eq_table` 1.648 ns before the ECO; 0.293 ns at least after it | r29, 55b1ad1, path reports | met before the ECO |
+| Port slack | camera and results ports as released | camera 1.969 setup, 0.102 hold; `res_ready` 0.142 setup (0.638 in r25); results bus 6.194 setup, 0.122 hold | r29, 55b1ad1, OpenSTA on sign-off's parasitics | met; `res_ready` 0.5 ns lower, from `res_clk`'s boundary multiplexer |
+| Crossings, electrical | every crossing listed; Liberty's fanout of 8 | 16 of 20 crossing items; three boundary control nets at 40 to 42 loads in extest | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
+| Bench, coverage, mutants | every run passes; 90%; 85% and 70% | 17 of 17 items, gatesim 24 of 24; coverage passes; 26 of 30 and 18 of 20 | r29, 70368a7, sign-off | met |
+| Utilization, die | 53%, outline as released | 53.78% in 3523.00 x 2131.92 um; the derivative's core grew one row (2411.64 um, r30) | r29, r30, own check | met at 12; derivative's outline changed |
+| IR drop, DRC, LVS | 1.6%; clean | workload 0.59% at 101.3 mW; DRC and LVS pass | r29, 55b1ad1, sign-off | met |
+| Boundary scan | 40 cells, order as the pads | 40 cells, 61 registers on the `tck` tree; order check passes | r29, 55b1ad1, own checks | met |
+
+### Open in release 1.3
+
+- Release runs of both chips at one release commit, after trials of the
+  fixes in 5d4c593.
+- The derivative's middle bank row starts further behind than in release
+  1.2 (`g_bank[3]` -0.379 ns before the ECO in r30), and its core grew by
+  one row.
+- The top-layer item stays under its 'tool:' rows; signoff 1.6d still
+  counts the bond-pad port pins (run again on r28's database).
+- The IDCODE manufacturer field is open until the customer's JEP106 code
+  is entered.
+- SAMPLE's capture of live pins is not timed in the functional modes, where
+  `boundary_selected` is held at 0; the capture stages are timed in extest.
+- The bench runs take over the 40 s that sign-off asks, longer with the
+  frames run's bit-19 particle (about 8 s more).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -212,10 +280,11 @@ The test command is `make ci` (run by `.ci/run`). For `doorway_pa` it
 runs the case generator's check of both chips' cases, the bench with
 mutants and coverage under `signoff`, the lane testbench, the flow through
 global placement with the scan chains stitched, `signoff run --early` on
-the placed database, and the floorplan and chain checks with their bad
-inputs. For `doorway_pa_d16`, beside it, it runs the bench under
-`signoff`, the flow through global placement, `signoff run --early` on
-that database and the floorplan and chain checks. CI leaves out the
+the placed database, and the floorplan, chain and boundary-scan order
+checks with their bad inputs. For `doorway_pa_d16`, beside it, it runs
+the bench under `signoff`, the flow through global placement,
+`signoff run --early` on that database and the floorplan, chain and
+boundary-scan order checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
 `make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine
@@ -237,7 +306,11 @@ at 7151300 (20 minutes at f1a3c97, beside the release run r28).
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
 | `make signoff` | everything above from a clean checkout, through `make eco` and `make views`, the whole `signoff run --record` on the ECO's database, then the own checks on the same database |
 | `make chain-map` | regenerates `doc/chain_map.rst` (every chain's full register order) from the chain map of the database of record |
-| `make pinout` | regenerates `doc/pinout.rst` from the database of record; `make pinout-fails` must fail on a database and on a pad order that miss a pad |
+| `make pinout` | regenerates `doc/pinout.rst` from the database of record, with each pin's boundary-scan cells; `make pinout-fails` must fail on a database and on a pad order that miss a pad |
+| `make bsdl` | regenerates the BSDL description `doc/doorway_pa.bsd` from the database of record, with the register traced from `tdi` to `tdo`; `make bsdl-check` compares the file with the database and the TAP, and `make bsdl-check-fails` must reject two cells exchanged and EXTEST on a BYPASS code |
+| `make boundary-order` | traces the boundary-scan register in the placed database and compares its order with the pads around the ring; `make boundary-order-fails` must fail on two pads exchanged |
+| `make boundary-clocks` | checks that the observe cells of `clk` and `pix_clk` take their pads' nets ahead of the trees and that the `tck` tree reaches every boundary register; `make boundary-clocks-fails` must fail on a tap moved onto a tree net and on the database before the trees |
+| `make boundary-sim` | SAMPLE/PRELOAD, EXTEST of every output, every BYPASS code and a TMS reset in mid-EXTEST on the final netlist, with the register and codes taken from the BSDL file alone; `make boundary-sim-fails` must fail on a BSDL file with two cells exchanged |
 | `make ci` | the continuous-integration set above |
 
 The flow runs with `NUM_CORES` threads (8 unless given). `build/` is the
@@ -260,7 +333,7 @@ each view once with a tool that uses it.
 | Netlist | `doorway_pa.v` | `write_verilog`, without fill, decap, pad filler, corner and bond-pad cells | Yosys `hierarchy -check` against the kit's Liberty |
 | Timing model, per corner | `doorway_pa_{slow,typ,fast}.lib` | `write_timing_model` in the functional mode, one OpenROAD session per corner, results pins from a second model | OpenSTA: read without warning, a pin for each netlist port, timing arcs present, and arcs from `clk` to every results pin |
 | Parasitics, per corner | `doorway_pa_{slow,typ,fast}.spef` | OpenRCX with the kit's nominal rules; capacitance times 1.12 (slow) and 0.88 (fast) through `*C_UNIT`, as sign-off takes it | OpenSTA `read_spef` on the netlist: no warning, only unconnected outputs and bond-pad nets unannotated |
-| Constraints, per mode | `doorway_pa_{func,bist,shift,capture}.sdc` | `write_sdc` after the mode's constraints, clocks propagated, one session per mode | OpenSTA on the netlist and typical Liberty: read without warning, `check_setup` clean, timed |
+| Constraints, per mode | `doorway_pa_{func,bist,shift,capture,extest}.sdc` | `write_sdc` after the mode's constraints, clocks propagated, one session per mode | OpenSTA on the netlist and typical Liberty: read without warning, `check_setup` clean, timed |
 
 The timing models relate the results port to `clk`, with clock-to-output
 arcs to `res_clk`, `res_valid` and `res_data[15:0]` and the setup and hold
