@@ -197,7 +197,24 @@ in a run of the same flow to the tree stage that clock reached its pin
    * - Clock slew
      - 129.7 ps
 
-5 Fixes for the next run
+5 Own checks
+============
+
+Every own check passed on the database of record but one twin: the views
+read back in all five modes (14 of 14), the boundary order and clocks,
+the BSDL check, the boundary-scan simulation of the final netlist (20
+checks, 17 s), scan shift and capture, the BIST with each of the 11 stuck
+macros named (10,282 cycles), the four-state reset check, the chains (822
+to 823 flops), utilization, clock skew (0.669 ns slow, 0.398 ns fast),
+the BIST-run IR drop (VDD 0.86%, VSS 1.24% at 142.2 mW, 1.25 times the
+run's power) and the signal layers. ``make signoff`` exited 2 because
+``reset-check-fails`` could not make its bad input: its script traced
+``res_valid``'s pad through repeaters only and stopped at the boundary
+multiplexer. The script now passes the multiplexer's functional input;
+run by hand on r29's final netlist, the twin failed as it must
+(``FAIL during rst_n 16 bad samples, first res_valid x``).
+
+6 Fixes for the next run
 ========================
 
 5d4c593 holds the fixes, which no run has yet tried: the SAMPLE crossing
@@ -209,7 +226,7 @@ stage on the pad's net, and the second ECO round buffers gates from 80 fF
 in both chips. The ``a221oi_1`` on 55 fF is below that threshold and may
 still need the ECO's attention.
 
-6 Not run or not checked
+7 Not run or not checked
 ========================
 
 The ECO's analysis covers func, shift and capture only; extest is judged

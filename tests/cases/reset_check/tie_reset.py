@@ -13,10 +13,11 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import netsim
 
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
+BOUNDARY_MUX = re.compile(r"^u_bsr_\w+\.u_mux\.u_cell$")
 
 
 def source_register(netlist, pad):
-    """The register behind a pad, through repeaters alone."""
+    """The register behind a pad, through repeaters and the boundary mux's functional input."""
     driver = {}
     ports = netsim.kit_ports(netsim.CELL_MODEL)
     for cell, name, pins in netlist.instances:
@@ -31,6 +32,9 @@ def source_register(netlist, pad):
         cell, name, pins = driver[net]
         if netsim.SEQUENTIAL.match(cell):
             return name
+        if BOUNDARY_MUX.match(name):
+            net = pins.get("A0")
+            continue
         if not REPEATER.match(cell):
             sys.exit("tie_reset: %s is driven through %s %s" % (pad, cell, name))
         net = pins.get("A")

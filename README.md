@@ -236,7 +236,9 @@ for the bench).
 | Bench, coverage, mutants | every run passes; 90%; 85% and 70% | 17 of 17 items, gatesim 24 of 24; coverage passes; 26 of 30 and 18 of 20 | r29, 70368a7, sign-off | met |
 | Utilization, die | 53%, outline as released | 53.78% in 3523.00 x 2131.92 um; the derivative's core grew one row (2411.64 um, r30) | r29, r30, own check | met at 12; derivative's outline changed |
 | IR drop, DRC, LVS | 1.6%; clean | workload 0.59% at 101.3 mW; DRC and LVS pass | r29, 55b1ad1, sign-off | met |
-| Boundary scan | 40 cells, order as the pads | 40 cells, 61 registers on the `tck` tree; order check passes | r29, 55b1ad1, own checks | met |
+| Boundary scan | 40 cells, order as the pads | 40 cells, 61 registers on the `tck` tree; order check, BSDL check and the BSDL-driven simulation of the final netlist pass | r29, 55b1ad1, own checks | met |
+| Own checks, netlist simulations | every check passes, every twin fails | all pass, views read back in five modes; the twin `reset-check-fails` could not build its bad netlist through the boundary multiplexer (script fixed, the twin then failed as it must by hand) | r29, 55b1ad1, own checks | met after the fix |
+| BIST, IR drop of the BIST run | under 50,000 cycles; under 2% at 1.25 times | 10,280 cycles (bench), 10,282 on the final netlist with each stuck macro named; VDD 0.86%, VSS 1.24% at 142.2 mW | r29, 55b1ad1, bench and own checks | met |
 
 ### Open in release 1.3
 
