@@ -82,6 +82,8 @@ export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 
 export TARGET_UTILIZATION = 0.53
 export DIE_AREA_LIMIT     = $(if $(filter 16,$(DIRECTIONS)),8560000,7518000)
+# Rows of the released core (floorplan_pre.tcl): the outline stays as released
+export CORE_ROWS          = $(if $(filter 16,$(DIRECTIONS)),453,380)
 export DONT_BUFFER_PORTS  = 1
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

@@ -19,6 +19,13 @@
 # die area of at most DIE_AREA_LIMIT, so the core never grows past the
 # rows that fit in it. The ring space is what the core ring needs, 22 um
 # of ring and 5 um to the pads, so that those rows hold the target.
+#
+# Once a chip is released its outline stays: CORE_ROWS gives the rows of
+# the released core (380 for doorway_pa, release 1.1; 453 for
+# doorway_pa_d16, release 1.2), and the core takes exactly those rows
+# whatever the estimate gives. Without it the 40 boundary-scan cells of
+# release 1.3 would add a row to the derivative's core (454 rows, die
+# 3523.00 x 2411.64 um).
 
 source [file join [file dirname [info script]] pad_order.tcl]
 
@@ -111,6 +118,16 @@ if {$core_height > $height_limit} {
   puts [format "Floorplan size: core height %.2f um held to %.2f um by the die area limit" \
     $core_height $height_limit]
   set core_height $height_limit
+}
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set released_height [expr {$::env(CORE_ROWS) * $row_unit}]
+  if {$released_height > $height_limit + 1e-6} {
+    utl::error FLW 2 [format "CORE_ROWS %d (%.2f um) exceeds the die area limit (%.2f um)." \
+      $::env(CORE_ROWS) $released_height $height_limit]
+  }
+  puts [format "Floorplan size: core height %.2f um from the estimate, %.2f um (%d rows) as released" \
+    $core_height $released_height $::env(CORE_ROWS)]
+  set core_height $released_height
 }
 set die_height  [expr {$core_height + 2 * $core_y}]
 
