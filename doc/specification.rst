@@ -1027,6 +1027,15 @@ area was frozen at 7,518,000 um2 at RTL freeze, so the core height is
 held to the rows that fit in that outline, which at this growth ends
 7.6 um short of 53%.
 
+A released outline stays. From release 1.3 the floorplan takes the core
+height as a number of rows, ``CORE_ROWS`` in the flow configuration: 380
+rows (1436.40 um) for ``doorway_pa`` and 453 rows (1712.34 um) for
+``doorway_pa_d16``, each as its first release left it. The estimate
+above is still printed beside it, and a row count whose die would pass
+the die area limit stops the floorplan. With the boundary-scan cells of
+release 1.3 the derivative's estimate is 1716.12 um, one row more than
+released.
+
 The floorplan script printed the figures below for the netlist of run r22.
 
 .. list-table:: Floorplan of run r22
@@ -1335,6 +1344,9 @@ down to whole rows::
 
 The outline limit for the derivative is a die area of 8,560,000 um2, which
 holds a core of up to 1731.24 um.
+
+From release 1.3 the core is held at these 453 rows (section 9.1), where
+the estimate with the boundary-scan cells gives 1716.12 um.
 
 12.4 Macros
 -----------
