@@ -112,6 +112,7 @@ set final_cells [expr {$cell_area * $growth}]
 set core_area   [expr {($final_cells + $macro_area) / $::env(TARGET_UTILIZATION)}]
 set core_height [expr {floor($core_area / $core_width / $row_unit) * $row_unit}]
 
+set estimate_height $core_height
 set height_limit [expr {$::env(DIE_AREA_LIMIT) / $die_width - 2 * $core_y}]
 set height_limit [expr {floor($height_limit / $row_unit + 1e-6) * $row_unit}]
 if {$core_height > $height_limit} {
@@ -126,7 +127,7 @@ if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
       $::env(CORE_ROWS) $released_height $height_limit]
   }
   puts [format "Floorplan size: core height %.2f um from the estimate, %.2f um (%d rows) as released" \
-    $core_height $released_height $::env(CORE_ROWS)]
+    $estimate_height $released_height $::env(CORE_ROWS)]
   set core_height $released_height
 }
 set die_height  [expr {$core_height + 2 * $core_y}]
