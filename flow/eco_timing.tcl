@@ -84,6 +84,13 @@ proc on_pad_or_macro {pin} {
   expr {[$master isPad] || [$master isBlock]}
 }
 
+# A load on a held cell (the results bus's hold delay at its pad, an RTL
+# wrapper cell) stays on its net: ODB refuses to disconnect it
+proc movable_load {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  expr {![$inst isDoNotTouch] && ![[$inst getMaster] isPad]}
+}
+
 proc setup_slack {pin} {
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack]} {
@@ -296,7 +303,7 @@ foreach net [get_nets *] {
   }
   set far {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[pin_distance $driver $load] > $far_um} {
+    if {[pin_distance $driver $load] > $far_um && [movable_load $load]} {
       lappend far [get_full_name $load]
     }
   }
@@ -320,7 +327,7 @@ foreach driver [all_registers -output_pins] {
   set name [get_full_name $driver]
   set far {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[pin_distance $driver $load] > $far_um} {
+    if {[pin_distance $driver $load] > $far_um && [movable_load $load]} {
       lappend far [get_full_name $load]
     }
   }
