@@ -85,7 +85,8 @@ proc on_pad_or_macro {pin} {
 }
 
 # A load on a held cell (the results bus's hold delay at its pad, an RTL
-# wrapper cell) stays on its net: ODB refuses to disconnect it
+# wrapper cell) stays on its net, and takes no hold delay in front of it:
+# ODB refuses to disconnect it
 proc movable_load {pin} {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   expr {![$inst isDoNotTouch] && ![[$inst getMaster] isPad]}
@@ -208,7 +209,7 @@ dict for {endpoint pins} $hold_pins {
   set placed 0
   foreach name $pins {
     set pin [get_pins $name]
-    if {[on_pad_or_macro $pin]} {
+    if {[on_pad_or_macro $pin] || ![movable_load $pin]} {
       continue
     }
     if {[setup_slack $pin] >= $setup_cost + $::env(ECO_SETUP_MARGIN)} {
