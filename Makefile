@@ -154,9 +154,15 @@ ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_S
 # 450 um (1.2 ns of slew) held the labeler's label_overflow_pulse at
 # -0.201 ns after that round, which had only sized cells and swapped pins on
 # the path. In r29 a nand3_1 into 99 fF held the labeler's candidate_label
-# at -0.413 ns in the 12-direction chip, which had kept 100 fF.
+# at -0.413 ns in the 12-direction chip, which had kept 100 fF. At 80 fF
+# the same endpoint still missed by 0.0003 ns in r31, behind an a221oi_1
+# into 65 fF (1.24 ns) and a nand3_1 into 55 fF (0.64 ns), which the
+# second round had read at +0.19 ns after sizing cells and swapping pins on
+# nets that it then timed without their extraction (EST-0027). The
+# 12-direction chip's second round takes gates from 50 fF; the
+# derivative's keeps 80 fF, with which release 1.2 was judged.
 ECO_DRIVE_PF_1 = 0.1
-ECO_DRIVE_PF_2 = 0.08
+ECO_DRIVE_PF_2 = $(if $(filter 16,$(DIRECTIONS)),0.08,0.05)
 
 eco: $(ECO_GDS)
 
