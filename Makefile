@@ -160,7 +160,8 @@ ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_S
 # second round had read at +0.19 ns after sizing cells and swapping pins on
 # nets that it then timed without their extraction (EST-0027). The
 # 12-direction chip's second round takes gates from 50 fF; the
-# derivative's keeps 80 fF, with which release 1.2 was judged.
+# derivative's keeps 80 fF, with which release 1.2 and the trial r32 were
+# judged.
 ECO_DRIVE_PF_1 = 0.1
 ECO_DRIVE_PF_2 = $(if $(filter 16,$(DIRECTIONS)),0.08,0.05)
 

@@ -335,3 +335,34 @@ says otherwise. Area is standard-cell area without fill.
      - not run
      - 1.48
      - r30_boundary_trial_d16.rst
+   * - r31 boundary-scan trial
+     - ea4a55c; ECO script of 29f2f35, then 1314fc1, from the second
+       round
+     - whole sign-off, stopped in DRC, LVS and mutants
+     - -0.0003
+     - -0.0003
+     - 0.098 fast
+     - 0
+     - not finished
+     - 1.27
+     - r31_boundary_trial.rst
+   * - r32 boundary-scan trial, doorway_pa_d16
+     - e39d540; ECO script of 1314fc1 from the second round
+     - ECO GDS, whole sign-off, own checks
+     - 0.251
+     - 0
+     - 0.089 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.50
+     - r32_boundary_trial_d16.rst
+   * - r33 ECO trial
+     - r31's flow and first round; 500c422 second round onward
+     - ECO GDS, whole sign-off, own checks
+     - 0.176
+     - 0
+     - 0.098 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.27
+     - r33_eco_trial.rst

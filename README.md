@@ -209,52 +209,74 @@ at power-up (`doc/integration.rst`).
 
 **Release 1.3 has no release run yet, and neither chip is signed off at
 it.** Releases 1.1 (`doorway_pa`, 1b69811) and 1.2 (`doorway_pa_d16`,
-ffc384d) above stay the chips of record. The first full run of the new
-design, the trial r29 of `doorway_pa` (`runs/r29_boundary_trial.rst`),
-gave SIGNOFF FAIL on crossings, extest fanout, func setup (-0.413 ns at
-the labeler) and extest setup (-2.017 ns at `scan_en`'s cell); 5d4c593
-holds the fixes of all four, not yet run. The derivative's trial r30
-(`runs/r30_boundary_trial_d16.rst`) reached its first ECO round only.
+ffc384d) above stay the chips of record. Each chip has had a trial of the
+present build inputs, and both gave SIGNOFF OPEN with the top-layer
+'tool:' row alone, with every own check and all three final-netlist
+simulations (scan shift, BIST, boundary scan) passing on the trial's
+database:
 
-The pinout, the scan chain map and the BSDL file of `doorway_pa` are
-generated from r29's database of record, and those of `doorway_pa_d16`
-from r30's routed database before its ECO. They are drafts of the new
-release until its release runs regenerate them.
+- `doorway_pa`: r31 (`runs/r31_boundary_trial.rst`), a clean checkout of
+  ea4a55c whose second ECO round stopped twice on a held cell at
+  `res_valid`'s pad (fixed in 29f2f35 and 1314fc1, the script replaced in
+  the checkout each time) and then missed setup by 0.0003 ns at the
+  labeler; then r33 (`runs/r33_eco_trial.rst`), which ran that round again
+  on r31's database with the 50 fF drive threshold of 500c422, and
+  passed.
+- `doorway_pa_d16`: r32 (`runs/r32_boundary_trial_d16.rst`), a clean
+  checkout of e39d540 (the released outline held by `CORE_ROWS`), with the
+  ECO script of 1314fc1 put in before its second round.
 
-The table gives r29's figures against the targets, at 55b1ad1 (70368a7
-for the bench).
+Neither trial is a clean run of one commit, so the release commit and
+the two release runs, each on a clean checkout into an empty build
+folder, are still to come. The pinout, the scan chain maps and the BSDL
+files are generated from the trials' databases of record (r33 and r32);
+the release runs regenerate them.
 
-| Target | Specification | Measured | Run, commit | State |
+The table gives the trials' figures against the targets: r33 (ea4a55c
+flow stages, 500c422 second ECO round) for `doorway_pa`, r32 (e39d540,
+ECO script of 1314fc1) for `doorway_pa_d16`.
+
+| Target | Specification | `doorway_pa` (r33) | `doorway_pa_d16` (r32) | State |
 |---|---|---|---|---|
-| Setup, func and bist | met at the slow corner | -0.413 ns (`u_labeler.state_q[0]` to `u_pool.candidate_label[1]`, a nand3_1 into 99 fF); 3.145 typical, 3.819 fast | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
-| Setup, extest | 45% of the `tck` period at the pins | -2.017 ns slow, -0.403 typical, 0.465 fast, at `u_bsr_scan_en` | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
-| Setup, shift and capture | 20 MHz test clock | 4.258 ns slow | r29, 55b1ad1, sign-off | met |
-| Hold, every mode | 0.05 ns uncertainty | 0.311 slow, 0.179 typical, 0.099 fast (extest 0.102 fast) | r29, 55b1ad1, sign-off | met |
-| Loops | 0.3 ns before the ECO | `g_bank[0..5]` 1.290, 1.319, 1.311, 0.321, 0.684, 0.336, area 1.029, `eq_table` 1.648 ns before the ECO; 0.293 ns at least after it | r29, 55b1ad1, path reports | met before the ECO |
-| Port slack | camera and results ports as released | camera 1.969 setup, 0.102 hold; `res_ready` 0.142 setup (0.638 in r25); results bus 6.194 setup, 0.122 hold | r29, 55b1ad1, OpenSTA on sign-off's parasitics | met; `res_ready` 0.5 ns lower, from `res_clk`'s boundary multiplexer |
-| Crossings, electrical | every crossing listed; Liberty's fanout of 8 | 16 of 20 crossing items; three boundary control nets at 40 to 42 loads in extest | r29, 55b1ad1, sign-off | missed; fix in 5d4c593, not run |
-| Bench, coverage, mutants | every run passes; 90%; 85% and 70% | 17 of 17 items, gatesim 24 of 24; coverage passes; 26 of 30 and 18 of 20 | r29, 70368a7, sign-off | met |
-| Utilization, die | 53%, outline as released | 53.78% in 3523.00 x 2131.92 um; the derivative's core grew one row (2411.64 um, r30) | r29, r30, own check | met at 12; derivative's outline changed |
-| IR drop, DRC, LVS | 1.6%; clean | workload 0.59% at 101.3 mW; DRC and LVS pass | r29, 55b1ad1, sign-off | met |
-| Boundary scan | 40 cells, order as the pads | 40 cells, 61 registers on the `tck` tree; order check, BSDL check and the BSDL-driven simulation of the final netlist pass | r29, 55b1ad1, own checks | met |
-| Own checks, netlist simulations | every check passes, every twin fails | all pass, views read back in five modes; the twin `reset-check-fails` could not build its bad netlist through the boundary multiplexer (script fixed, the twin then failed as it must by hand) | r29, 55b1ad1, own checks | met after the fix |
-| BIST, IR drop of the BIST run | under 50,000 cycles; under 2% at 1.25 times | 10,280 cycles (bench), 10,282 on the final netlist with each stuck macro named; VDD 0.86%, VSS 1.24% at 142.2 mW | r29, 55b1ad1, bench and own checks | met |
+| Setup, func and bist | met at the slow corner | 0.176 ns slow (`res_ready` into `u_output.res_data_q[0]`), 3.124 typical, 3.818 fast | 0.251 ns slow (labeler `line_overflow_pulse`), 3.057 typical, 3.771 fast | met in both trials |
+| Setup, shift and capture | 20 MHz test clock | 4.099 / 5.713 / 6.646 ns | 4.671 / 6.039 / 6.825 ns | met |
+| Setup, extest | 45% of the `tck` period at the pins | 0.924 / 1.245 / 1.472 ns | 0.921 / 1.226 / 1.445 ns | met |
+| Hold, func, bist, shift, capture | 0.05 ns uncertainty | 0.248 / 0.154 / 0.098 ns | 0.239 / 0.168 / 0.089 ns | met |
+| Hold, extest | 0.05 ns uncertainty | 0.321 / 0.185 / 0.106 ns | 0.307 / 0.180 / 0.103 ns | met |
+| Recovery, removal | closed | 0.883 and 0.408 ns | 0.968 and 0.342 ns | met |
+| Loops after the ECO | met at the slow corner; 0.3 ns before the ECO | `g_bank[0..5]` 1.160, 1.056, 1.273, 0.277, 0.548, 0.355, area 0.827, `eq_table` 1.709; before the ECO 0.322 at least | `g_bank[0..7]` 1.293, 1.378, 1.072, 0.316, 0.984, 0.314, 1.162, 1.135, area 0.743, `eq_table` 2.575; before the ECO `g_bank[3]` -0.124, `[5]` -0.256 | met; the derivative misses the aim before the ECO |
+| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.901 / 0.101 | 1.792 / 0.103 | met |
+| `res_ready` setup | as released: r25 0.638, r28 0.777 | 0.176 | 0.255 | met, 0.46 to 0.52 ns below release: `res_clk` passes its boundary multiplexer |
+| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 5.915 / 0.129 | 6.249 / 0.104 | met |
+| Crossings, electrical, clocks | every crossing listed; Liberty's limits | 19 of 19, 46 of 46, 49 of 49 | 19 of 19, 46 of 46, 49 of 49 | met |
+| Bench, coverage, mutants, gatesim | every run; 90%; 85% and 70% | 17 items; 99.54 / 98.36%; 26 of 30, 18 of 20; 24 of 24 | 17 items; 99.44 / 98.23%; 26 of 30, 18 of 20; 24 of 24 | met |
+| Utilization, die | 53%; outline as released | 53.82%; 3523.00 x 2131.92 um | 53.82%; 3523.00 x 2407.86 um (estimate one row more, held to 453 rows) | met |
+| IR drop, workload and BIST run | 1.6%; under 2% at 1.25 times | 0.60% at 101.2 mW; VDD 0.88%, VSS 1.06% at 142.2 mW | 0.72% at 118.8 mW; VDD 1.06%, VSS 1.31% at 175.2 mW | met |
+| `clk` register skew | at most 0.87 ns | 0.607 slow, 0.342 fast | 0.812 slow, 0.473 fast | met; the derivative 0.06 ns from its limit |
+| DRC, LVS | clean | no marker counted (928 Pad.fR inside black boxes noted; extra rules not run); LVS clean | the same | met, extra rules not run |
+| BIST, scan, boundary scan | under 50,000 cycles; 10 balanced chains; 40 cells in pad order | 10,280 cycles (10,282 on the netlist, each of 11 stuck macros named); chains 822 to 823; 40 cells, 61 registers | 10,280 (10,282, each of 13 named); chains 950 to 951; 40 cells, 61 registers | met |
+| Own checks, views | every check passes, every twin fails; views in five modes | all pass, 14 of 14 views | all pass, 14 of 14 views | met |
 
 ### Open in release 1.3
 
-- Release runs of both chips at one release commit, after trials of the
-  fixes in 5d4c593.
-- The derivative's middle bank row starts further behind than in release
-  1.2 (`g_bank[3]` -0.379 ns before the ECO in r30), and its core grew by
-  one row.
+- The release commit and the release runs of both chips, each on a clean
+  checkout into an empty build folder.
+- The derivative's middle bank row: the lanes of `g_bank[3]` and `[5]`
+  are placed below the third bank row, away from their pins, as in
+  release 1.2, and those loops miss the 0.3 ns aim before the ECO (-0.124
+  and -0.256 ns in r32); the ECO brings them to 0.316 and 0.314 ns.
+- `res_ready` setup is about 0.5 ns below the released chips (0.176 ns in
+  r33), because `res_clk` passes the boundary multiplexer.
+- The ECO's analysis covers func, shift and capture; extest is judged by
+  sign-off alone.
 - The top-layer item stays under its 'tool:' rows; signoff 1.6d still
   counts the bond-pad port pins (run again on r28's database).
 - The IDCODE manufacturer field is open until the customer's JEP106 code
   is entered.
 - SAMPLE's capture of live pins is not timed in the functional modes, where
   `boundary_selected` is held at 0; the capture stages are timed in extest.
-- The bench runs take over the 40 s that sign-off asks, longer with the
-  frames run's bit-19 particle (about 8 s more).
+- The bench runs take 49 s (r33) and 73 s (r32) together, over the 40 s
+  that sign-off asks.
 
 ## Layout of the repository
 
