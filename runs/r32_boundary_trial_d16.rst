@@ -103,7 +103,11 @@ At placement the lanes of ``g_bank[3]`` and ``[5]``, whose macros face
 the channel between the first two bank rows, stand below the third bank
 row (median y 1428 and 1417 um against the pins at 1743 um), in r32 as in
 r28 (1428 and 1417 um) and r30; the read data crosses two macro rows and
-back. The ECO's first round read -0.22 ns before it and -0.02 ns after
+back. On r32's placement the pins that share a net with ``g_bank[3]``'s
+lane lie mostly in ``u_statistics`` (380 pins, median y 1387 um),
+``u_projection`` (310, 1368 um) and ``u_output`` (224, 1429 um), all below
+the third row, which pull the lane away from its macro (a script run by
+hand on ``3_place.odb``, not committed). The ECO's first round read -0.22 ns before it and -0.02 ns after
 it, and the second round +0.13 and +0.25 ns.
 
 4 Ports
