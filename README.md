@@ -207,8 +207,10 @@ alone. `rst_n` and `test_mode` are the compliance-enable pins, and the chip
 claims the standard only with pull-ups on `tms` and `tdi` and `rst_n` low
 at power-up (`doc/integration.rst`).
 
-**Release 1.3 has no release run yet, and neither chip is signed off at
-it.** Releases 1.1 (`doorway_pa`, 1b69811) and 1.2 (`doorway_pa_d16`,
+**Release 1.3 is the commit that brings this paragraph; its release runs
+are r34 (`make signoff NUM_CORES=8`) and r35 (`make signoff DIRECTIONS=16
+NUM_CORES=7`), each on a clean checkout into an empty build folder, and
+until their records land neither chip is signed off at it.** Releases 1.1 (`doorway_pa`, 1b69811) and 1.2 (`doorway_pa_d16`,
 ffc384d) above stay the chips of record. Each chip has had a trial of the
 present build inputs, and both gave SIGNOFF OPEN with the top-layer
 'tool:' row alone, with every own check and all three final-netlist
@@ -259,8 +261,8 @@ ECO script of 1314fc1) for `doorway_pa_d16`.
 
 ### Open in release 1.3
 
-- The release commit and the release runs of both chips, each on a clean
-  checkout into an empty build folder.
+- The release runs r34 and r35 of this commit, each on a clean checkout
+  into an empty build folder.
 - The derivative's middle bank row: the lanes of `g_bank[3]` and `[5]`
   are placed below the third bank row, away from their pins, as in
   release 1.2, and those loops miss the 0.3 ns aim before the ECO (-0.124
