@@ -136,8 +136,16 @@ ECO_GDS     = $(abspath $(BUILD))/$(CHIP)/eco/$(CHIP).gds
 # at the fast one, and shift-mode hold from res_ready 0.76 and 0.35 ns
 # (r15). A second delay cell of 0.25 ns left res_ready 0.05 ns short at
 # every corner (r17).
+# The 12-direction chip's res_ready trunk keeps one cell, and the round's
+# hold plan gives sent_toggle, which needs 0.31 ns fast and 0.75 ns slow
+# before the ECO against 0.16 ns slow at the next endpoint, delay on its
+# own path (eco_timing.tcl). Behind two trunk cells the results record
+# registers missed setup from res_ready by 0.018 ns in r34. The
+# derivative keeps two trunk cells and leaves res_ready to them, with
+# which release 1.2 and the release run r35 were judged.
 ECO_SCAN_EN_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-ECO_READY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+ECO_READY_CELLS   = $(if $(filter 16,$(DIRECTIONS)),sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1,sg13g2_dlygate4sd3_1)
+ECO_HOLD_SKIP     = scan_en $(if $(filter 16,$(DIRECTIONS)),res_ready)
 ECO_FLOW    = $(FLOW_MAKE) FLOW_VARIANT=eco
 ECO_ANALYSIS_RUNS = func_fast func_typ shift_slow shift_fast capture_slow capture_fast
 # Clock pin slew is held to 150 ps at the typical corner. A buffer at a
@@ -210,14 +218,14 @@ $(ECO_RESULTS)/eco_1_func.odb: $(ECO_RESULTS)/analysis.done flow/eco_timing.tcl 
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="scan_hold setup hold" ECO_PREFIX=eco \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
 	  ECO_SCAN_EN_CELLS="$(ECO_SCAN_EN_CELLS)" ECO_READY_CELLS="$(ECO_READY_CELLS)" \
-	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_1) \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_1)" ECO_HOLD_SKIP="$(ECO_HOLD_SKIP)" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_1) \
 	  ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_DB=$@
 
 $(ECO_ROUND_2)/eco_4_func.odb: $(ECO_ROUND_2)/analysis.done flow/eco_timing.tcl flow/eco_session.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_4_func \
 	  ECO_MODE=func ECO_CORNER=slow ECO_STEPS="setup hold" ECO_PREFIX=eco2 \
 	  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 \
-	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="scan_en res_ready" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_2) \
+	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="$(ECO_HOLD_SKIP)" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_2) \
 	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT_DB=$@
 
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl

@@ -115,8 +115,9 @@ foreach file $::env(ECO_ANALYSIS) {
 # passes when it can be. The delay options hold the cells' least delay at
 # 6 fF and a 0.1 ns input slew from the kit's Liberty, times 0.85 for the
 # early derate and the wire, and their greatest delay at the slow corner
-# times 1.25. Paths from scan_en and res_ready are left to the delay in
-# their own trunks (scan_hold below).
+# times 1.25. Paths from scan_en, and in a chip that lists it in
+# ECO_HOLD_SKIP from res_ready, are left to the delay in their own trunks
+# (scan_hold below).
 set hold_options {
   {sg13g2_dlygate4sd1_1}                                           0.210 0.066 0.344
   {sg13g2_dlygate4sd2_1}                                           0.277 0.095 0.450
@@ -143,6 +144,30 @@ foreach name $clock_plan {
   dict set late_clock [string range $name 0 [string last / $name]-1] 1
 }
 
+# A round that puts the delay chain into res_ready's trunk (scan_hold)
+# plans its hold paths from res_ready with the chain's least delay
+# already counted, so that only an endpoint that needs more than the trunk
+# gives (sent_toggle in r34: 0.31 ns fast, 0.75 ns slow before the ECO,
+# against 0.06 and 0.16 at the next) gets delay of its own, on its own
+# path. The trunk alone then costs the results record registers' setup
+# from res_ready one cell, not two: behind two cells of 0.67 ns they
+# missed by 0.018 ns in r34. A chip that lists res_ready in ECO_HOLD_SKIP
+# leaves every res_ready path to the trunk.
+set ready_credit [dict create slow 0 fast 0]
+if {"scan_hold" in $steps && "res_ready" ni $::env(ECO_HOLD_SKIP)} {
+  set found 0
+  foreach {masters slow_delay fast_delay setup_cost} $hold_options {
+    if {$masters eq $::env(ECO_READY_CELLS)} {
+      set ready_credit [dict create slow $slow_delay fast $fast_delay]
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "eco_timing: ECO_READY_CELLS ($::env(ECO_READY_CELLS)) is no hold option, so its delay is not known"
+  }
+  puts "eco_timing: res_ready hold paths credited with the trunk's least delay, $ready_credit"
+}
+
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_slack [dict create]
 set hold_need  [dict create]
@@ -160,6 +185,9 @@ foreach entry $analysis {
     continue
   }
   set endpoint [lindex $pins 0]
+  if {$start eq "res_ready"} {
+    set slack [expr {$slack + [dict get $ready_credit $entry_corner]}]
+  }
   if {[dict exists $late_clock [string range $endpoint 0 [string last / $endpoint]-1]]} {
     set slack [expr {$slack - $::env(ECO_CLOCK_HOLD)}]
   }
