@@ -278,10 +278,14 @@ The findings, their fixes and their cover are listed in this table.
        falling edge and timed against the next rising edge keep 2.25 ns,
        while the 30 mA pad needs about 4.1 ns into 10 pF.
      - ``extest.sdc`` holds ``clk``, ``pix_clk`` and the divided clock
-       constant by case analysis, with the reason beside it. Their paths
-       into the boundary cells are timed in ``func`` and ``bist``, and in
-       the scan modes, as SAMPLE crossings. The output pins are timed
-       against the following falling edge of ``tck``.
+       constant by case analysis, with the reason beside it. The boundary
+       cells' capture stages are timed against ``tck`` in ``extest``; func,
+       bist, shift and capture hold the TAP's ``boundary_selected`` at 0,
+       so SAMPLE's capture of live pins, asynchronous by design, is timed
+       in no mode, and the sign-off configuration gives the reason (an
+       entry naming the pins made ``res_ready`` asynchronous in func). The
+       output pins are timed against the following falling edge of
+       ``tck``.
      - sign-off timing, with its constrained and sdc items, in all five
        modes of each chip
    * - B3

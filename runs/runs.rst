@@ -366,3 +366,33 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.27
      - r33_eco_trial.rst
+   * - r34 release run of release 1.3, doorway_pa
+     - 7228d0f
+     - ECO GDS, whole sign-off, own checks
+     - -0.018
+     - -0.087
+     - 0.098 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.26
+     - r34_release_1_3.rst
+   * - r35 release run of release 1.3, doorway_pa_d16
+     - 7228d0f
+     - ECO GDS, whole sign-off, own checks
+     - 0.228
+     - 0
+     - 0.042 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.50
+     - r35_release_1_3_d16.rst
+   * - r36 ECO trial, doorway_pa
+     - r34's flow stages; ab300df ECO onward
+     - ECO GDS, whole sign-off, own checks
+     - 0.275
+     - 0
+     - 0.098 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.26
+     - r36_eco_trial.rst

@@ -26,18 +26,18 @@ doorway_pa_d16,bench_merge_run_cycles,2.964
 doorway_pa_d16,bench_run_cycles,2
 doorway_pa_d16,bench_window_end_ns,518053
 doorway_pa_d16,bench_window_start_ns,23132
-doorway_pa_d16,cell_area_um2,1.4851e+06
+doorway_pa_d16,cell_area_um2,1.50086e+06
 doorway_pa_d16,core_area_um2,4.84359e+06
 doorway_pa_d16,die_area_um2,8.48289e+06
-doorway_pa_d16,excepted_endpoints,1072
-doorway_pa_d16,exceptions,38
-doorway_pa_d16,hold_slack_ns,0.091924
+doorway_pa_d16,excepted_endpoints,1196
+doorway_pa_d16,exceptions,46
+doorway_pa_d16,hold_slack_ns,0.041592
 doorway_pa_d16,max_delays_ns,8
 doorway_pa_d16,merge_run_rate_mps,38.8018
 doorway_pa_d16,period_ns,8.695
-doorway_pa_d16,power_mw,118.908
+doorway_pa_d16,power_mw,119.26
 doorway_pa_d16,run_rate_mps,57.5043
-doorway_pa_d16,setup_slack_ns,0.23173
-doorway_pa_d16,synth_cells,126659
-doorway_pa_d16,timed_endpoints,116471
-doorway_pa_d16,wire_length_um,5.18586e+06
+doorway_pa_d16,setup_slack_ns,0.227905
+doorway_pa_d16,synth_cells,126909
+doorway_pa_d16,timed_endpoints,116876
+doorway_pa_d16,wire_length_um,5.28156e+06

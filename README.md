@@ -187,7 +187,7 @@ run.
 - The bench runs take 68 s together in r28 (83 s in r27), over the 40 s
   that sign-off asks.
 
-## Release 1.3 in work: IEEE 1149.1 boundary scan
+## Release 1.3: IEEE 1149.1 boundary scan
 
 Release 1.3 adds a boundary-scan register, SAMPLE/PRELOAD (0101) and
 EXTEST (0110) to both chips from the same sources, so that a board can
@@ -207,77 +207,83 @@ alone. `rst_n` and `test_mode` are the compliance-enable pins, and the chip
 claims the standard only with pull-ups on `tms` and `tdi` and `rst_n` low
 at power-up (`doc/integration.rst`).
 
-**Release 1.3 is the commit that brings this paragraph; its release runs
-are r34 (`make signoff NUM_CORES=8`) and r35 (`make signoff DIRECTIONS=16
-NUM_CORES=7`), each on a clean checkout into an empty build folder, and
-until their records land neither chip is signed off at it.** Releases 1.1 (`doorway_pa`, 1b69811) and 1.2 (`doorway_pa_d16`,
-ffc384d) above stay the chips of record. Each chip has had a trial of the
-present build inputs, and both gave SIGNOFF OPEN with the top-layer
-'tool:' row alone, with every own check and all three final-netlist
-simulations (scan shift, BIST, boundary scan) passing on the trial's
-database:
+Release 1.3 is commit 7228d0f. Its release runs, each a clean clone of
+7228d0f into an empty build folder, untouched, ran side by side:
 
-- `doorway_pa`: r31 (`runs/r31_boundary_trial.rst`), a clean checkout of
-  ea4a55c whose second ECO round stopped twice on a held cell at
-  `res_valid`'s pad (fixed in 29f2f35 and 1314fc1, the script replaced in
-  the checkout each time) and then missed setup by 0.0003 ns at the
-  labeler; then r33 (`runs/r33_eco_trial.rst`), which ran that round again
-  on r31's database with the 50 fF drive threshold of 500c422, and
-  passed.
-- `doorway_pa_d16`: r32 (`runs/r32_boundary_trial_d16.rst`), a clean
-  checkout of e39d540 (the released outline held by `CORE_ROWS`), with the
-  ECO script of 1314fc1 put in before its second round.
+- **`doorway_pa_d16` is released at 7228d0f.** r35
+  (`runs/r35_release_1_3_d16.rst`, `make signoff DIRECTIONS=16
+  NUM_CORES=7`) gave SIGNOFF OPEN with the top-layer 'tool:' row alone, and
+  every own check and all three final-netlist simulations (scan shift,
+  BIST, boundary scan) passed on its database. It is not signed off, since
+  only SIGNOFF PASS is.
+- **`doorway_pa` is not released at 7228d0f.** r34
+  (`runs/r34_release_1_3.rst`, `make signoff NUM_CORES=8`) gave SIGNOFF
+  FAIL on setup alone: `res_ready` to nine results record registers missed
+  by up to 0.018 ns, behind the ECO's two trunk delay cells, which only
+  one endpoint's test-mode hold needed. Every own check passed. ab300df
+  changes this chip's ECO only: one trunk cell, and the hold plan gives
+  `sent_toggle` a delay on its own path. The trial r36
+  (`runs/r36_eco_trial.rst`, r34's flow stages with ab300df's ECO) gave
+  SIGNOFF OPEN with the top-layer row alone and `res_ready` 0.604 ns. No
+  release run of ab300df has been made, so release 1.1 (1b69811) stays the
+  12-direction chip of record.
 
-Neither trial is a clean run of one commit, so the release commit and
-the two release runs, each on a clean checkout into an empty build
-folder, are still to come. The pinout, the scan chain maps and the BSDL
-files are generated from the trials' databases of record (r33 and r32);
-the release runs regenerate them.
+Both runs read the lock group as not applicable, because their clones
+lay outside the project's parent folder; run alone from a clone of
+7228d0f beside the lock, it passed for both chips. The pinout, chain map
+and BSDL of `doorway_pa_d16` are generated from r35's database, those of
+`doorway_pa` from r36's.
 
-The table gives the trials' figures against the targets: r33 (ea4a55c
-flow stages, 500c422 second ECO round) for `doorway_pa`, r32 (e39d540,
-ECO script of 1314fc1) for `doorway_pa_d16`.
+The table gives each run's figures against the targets: r34 and r35 are
+release runs of 7228d0f, r36 a trial of ab300df.
 
-| Target | Specification | `doorway_pa` (r33) | `doorway_pa_d16` (r32) | State |
-|---|---|---|---|---|
-| Setup, func and bist | met at the slow corner | 0.176 ns slow (`res_ready` into `u_output.res_data_q[0]`), 3.124 typical, 3.818 fast | 0.251 ns slow (labeler `line_overflow_pulse`), 3.057 typical, 3.771 fast | met in both trials |
-| Setup, shift and capture | 20 MHz test clock | 4.099 / 5.713 / 6.646 ns | 4.671 / 6.039 / 6.825 ns | met |
-| Setup, extest | 45% of the `tck` period at the pins | 0.924 / 1.245 / 1.472 ns | 0.921 / 1.226 / 1.445 ns | met |
-| Hold, func, bist, shift, capture | 0.05 ns uncertainty | 0.248 / 0.154 / 0.098 ns | 0.239 / 0.168 / 0.089 ns | met |
-| Hold, extest | 0.05 ns uncertainty | 0.321 / 0.185 / 0.106 ns | 0.307 / 0.180 / 0.103 ns | met |
-| Recovery, removal | closed | 0.883 and 0.408 ns | 0.968 and 0.342 ns | met |
-| Loops after the ECO | met at the slow corner; 0.3 ns before the ECO | `g_bank[0..5]` 1.160, 1.056, 1.273, 0.277, 0.548, 0.355, area 0.827, `eq_table` 1.709; before the ECO 0.322 at least | `g_bank[0..7]` 1.293, 1.378, 1.072, 0.316, 0.984, 0.314, 1.162, 1.135, area 0.743, `eq_table` 2.575; before the ECO `g_bank[3]` -0.124, `[5]` -0.256 | met; the derivative misses the aim before the ECO |
-| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.901 / 0.101 | 1.792 / 0.103 | met |
-| `res_ready` setup | as released: r25 0.638, r28 0.777 | 0.176 | 0.255 | met, 0.46 to 0.52 ns below release: `res_clk` passes its boundary multiplexer |
-| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 5.915 / 0.129 | 6.249 / 0.104 | met |
-| Crossings, electrical, clocks | every crossing listed; Liberty's limits | 19 of 19, 46 of 46, 49 of 49 | 19 of 19, 46 of 46, 49 of 49 | met |
-| Bench, coverage, mutants, gatesim | every run; 90%; 85% and 70% | 17 items; 99.54 / 98.36%; 26 of 30, 18 of 20; 24 of 24 | 17 items; 99.44 / 98.23%; 26 of 30, 18 of 20; 24 of 24 | met |
-| Utilization, die | 53%; outline as released | 53.82%; 3523.00 x 2131.92 um | 53.82%; 3523.00 x 2407.86 um (estimate one row more, held to 453 rows) | met |
-| IR drop, workload and BIST run | 1.6%; under 2% at 1.25 times | 0.60% at 101.2 mW; VDD 0.88%, VSS 1.06% at 142.2 mW | 0.72% at 118.8 mW; VDD 1.06%, VSS 1.31% at 175.2 mW | met |
-| `clk` register skew | at most 0.87 ns | 0.607 slow, 0.342 fast | 0.812 slow, 0.473 fast | met; the derivative 0.06 ns from its limit |
-| DRC, LVS | clean | no marker counted (928 Pad.fR inside black boxes noted; extra rules not run); LVS clean | the same | met, extra rules not run |
-| BIST, scan, boundary scan | under 50,000 cycles; 10 balanced chains; 40 cells in pad order | 10,280 cycles (10,282 on the netlist, each of 11 stuck macros named); chains 822 to 823; 40 cells, 61 registers | 10,280 (10,282, each of 13 named); chains 950 to 951; 40 cells, 61 registers | met |
-| Own checks, views | every check passes, every twin fails; views in five modes | all pass, 14 of 14 views | all pass, 14 of 14 views | met |
+| Target | Specification | `doorway_pa` r34 (7228d0f) | `doorway_pa` r36 (trial, ab300df) | `doorway_pa_d16` r35 (7228d0f) | State |
+|---|---|---|---|---|---|
+| Setup, func and bist | met at the slow corner | **-0.018** ns slow (`res_ready` into `u_output.res_data_q[15]`), 3.133 typical, 3.814 fast | 0.275 / 3.133 / 3.815 ns | 0.228 ns slow (`g_bank[5]` loop), 3.099 typical, 3.797 fast | missed in r34; met in r36 and r35 |
+| Setup, shift and capture | 20 MHz test clock | 4.215 / 5.799 / 6.660 ns | 4.251 / 5.818 / 6.671 ns | 4.491 / 5.955 / 6.759 ns | met |
+| Setup, extest | 45% of the `tck` period at the pins | 0.165 / 0.864 / 1.289 ns | 0.194 / 0.883 / 1.303 ns | 0.505 / 0.994 / 1.321 ns | met |
+| Hold, func and bist | 0.05 ns uncertainty | 0.308 / 0.185 / 0.099 ns | 0.322 / 0.190 / 0.101 ns | 0.204 / 0.160 / 0.094 ns | met |
+| Hold, shift and capture | 0.05 ns uncertainty | 0.269 / 0.183 / 0.098 ns | 0.322 / 0.190 / 0.098 ns | 0.095 / 0.065 / 0.042 ns | met |
+| Hold, extest | 0.05 ns uncertainty | 0.329 / 0.189 / 0.107 ns | 0.332 / 0.191 / 0.104 ns | 0.341 / 0.196 / 0.109 ns | met |
+| Recovery, removal | closed | 0.861 and 0.377 ns | 0.792 and 0.375 ns | 0.847 and 0.135 ns | met |
+| Loops after the ECO (`make loop-report`) | met at the slow corner; 0.3 ns before the ECO | `g_bank[0..5]` 1.382, 1.107, 1.164, 0.563, 0.643, 0.310, area 0.658, `eq_table` 1.560; before the ECO `g_bank[5]` 0.289 | 1.377, 1.104, 1.168, 0.270, 0.736, 0.293, area 0.706, `eq_table` 1.498 | `g_bank[0..7]` 1.100, 1.243, 1.199, 0.187, 0.999, 0.134, 1.201, 1.006, area 0.614, `eq_table` 2.538; before the ECO `g_bank[3]` -0.058, `[5]` -0.190 | met; the aim before the ECO missed by `g_bank[5]` (12) and `g_bank[3]`, `[5]` (16) |
+| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.793 / 0.102 | 1.942 / 0.115 | 1.866 / 0.100 | met |
+| `res_ready` setup | as released: r25 0.638, r28 0.777 | **-0.018** | 0.604 | 0.514 | missed in r34; `res_clk` passes its boundary multiplexer |
+| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 5.838 / 0.117 | 5.841 / 0.115 | 6.139 / 0.136 | met |
+| Crossings, electrical, clocks | every crossing listed; Liberty's limits | 19 of 19, 46 of 46, 49 of 49 | the same | the same | met |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 52 s; 99.54 / 98.36%; 26 of 30, 18 of 20 | 52 s; the same | 72 s; 99.44 / 98.23%; 26 of 30, 18 of 20 | met; bench over 40 s |
+| Utilization, die | 53%; outline as released | 53.75%; 3523.00 x 2131.92 um | 53.74% (sign-off); the same | 53.82%; 3523.00 x 2407.86 um | met |
+| IR drop, workload and BIST run | 1.6%; under 2% at 1.25 times | 0.60% at 101.2 mW; VDD 0.94%, VSS 1.12% at 142.4 mW | the same | 0.72% at 119.3 mW; VDD 1.03%, VSS 1.31% at 175.4 mW | met |
+| `clk` register skew | at most 0.87 ns | 0.559 slow, 0.322 fast | 0.568 slow, 0.327 fast | 0.617 slow, 0.443 fast | met |
+| DRC, LVS | clean | no marker counted (928 Pad.fR inside black boxes noted; extra rules not run); LVS clean | the same | the same | met, extra rules not run |
+| BIST, scan, boundary scan | under 50,000 cycles; 10 balanced chains; 40 cells in pad order | 10,280 cycles (10,282 on the netlist, each of 11 stuck macros named); chains 822 to 823; 40 cells, 61 registers | the same chains and cells | 10,280 (10,282, each of 13 named); chains 950 to 951; 40 cells, 61 registers | met |
+| Own checks, views | every check passes, every twin fails; views in five modes | all pass, 14 of 14 views | all pass, 14 of 14 views | all pass, 14 of 14 views | met |
 
 ### Open in release 1.3
 
-- The release runs r34 and r35 of this commit, each on a clean checkout
-  into an empty build folder.
+- The release run of `doorway_pa` at ab300df or later. For one release
+  commit of both chips, the derivative's run at the same commit: its
+  build inputs at ab300df differ from 7228d0f's only in ECO lines that it
+  does not take.
 - The derivative's middle bank row: the lanes of `g_bank[3]` and `[5]`
   are placed below the third bank row, away from their pins, as in
-  release 1.2, and those loops miss the 0.3 ns aim before the ECO (-0.124
-  and -0.256 ns in r32); the ECO brings them to 0.316 and 0.314 ns.
-- `res_ready` setup is about 0.5 ns below the released chips (0.176 ns in
-  r33), because `res_clk` passes the boundary multiplexer.
-- The ECO's analysis covers func, shift and capture; extest is judged by
-  sign-off alone.
+  release 1.2; those loops miss the 0.3 ns aim before the ECO (-0.058 and
+  -0.190 ns in r35) and end at 0.187 and 0.134 ns. In r34 `g_bank[5]`
+  missed the aim by 0.011 ns.
+- The derivative's shift-mode hold from `res_ready` to `res_valid_q` is
+  0.042 ns at the fast corner (r35), behind its two trunk cells.
+- `res_ready` setup is below the released chips (0.514 ns in r35, 0.604
+  in r36), because `res_clk` passes the boundary multiplexer.
+- Extest setup at the `scan_en` boundary cell is 0.165 ns in r34 (0.924 in
+  r33): the ECO's analysis covers func, shift and capture, and extest is
+  judged by sign-off alone.
 - The top-layer item stays under its 'tool:' rows; signoff 1.6d still
-  counts the bond-pad port pins (run again on r28's database).
+  counts the bond-pad port pins (r34, r35, r36).
 - The IDCODE manufacturer field is open until the customer's JEP106 code
   is entered.
 - SAMPLE's capture of live pins is not timed in the functional modes, where
   `boundary_selected` is held at 0; the capture stages are timed in extest.
-- The bench runs take 49 s (r33) and 73 s (r32) together, over the 40 s
+- The bench runs take 52 s (r34) and 72 s (r35) together, over the 40 s
   that sign-off asks.
 
 ## Layout of the repository
