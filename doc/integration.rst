@@ -87,9 +87,10 @@ given below. Every input is driven with a 1.0 ns transition.
    * - ``spi_miso``, ``tdo`` and the other SPI and JTAG pins
      - 9.5 pF
 
-``spi_miso`` and ``tdo`` are tri-state pads (``sg13g2_IOPadTriOut16mA``),
-characterized up to 10 pF at their pin, 0.25 pF of which is their own, so
-the board may add 9.5 pF. The requirements give no load for these pins.
+``spi_miso`` and ``tdo`` are tri-state pads (``sg13g2_IOPadTriOut16mA``).
+The SPI and JTAG pins are specified into 9.5 pF of board load. With the
+pad's own 0.25 pF this stays within the 10 pF to which the tri-state pads
+are characterized. The requirements give no load for these pins.
 Being tri-state, they can share a board net without a multiplexer.
 
 2 Clocks
@@ -203,8 +204,8 @@ below.
    * - ``SOFT_RESET`` (CONTROL bit 2, self-clearing)
      - ``clk`` and results
      - run FIFO pointers, labeler, accumulator queue, statistics, the
-       counters FRAMES to RECORDS_DROPPED, histograms, results bus
-       (``res_valid`` low)
+       counters FRAMES to RECORDS_DROPPED, HIST_ADDR, histograms, results
+       bus (``res_valid`` low)
      - configuration, STATUS, capture unit, BIST results
    * - TAP reset (five TCK cycles with TMS high)
      - ``tck``

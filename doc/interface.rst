@@ -11,9 +11,9 @@ doorway-pa Interface
 
 The chip has 45 signal pads and 22 supply pads. The results bus,
 ``res_clk`` and ``irq`` are specified into 10 pF. The SPI and JTAG pins are
-specified into 9.5 pF, because the tri-state pads of ``spi_miso`` and
-``tdo`` are characterized up to 10 pF at their pin, 0.25 pF of which is
-their own. The bond-pad positions are given in the pinout.
+specified into 9.5 pF of board load. With the pad's own 0.25 pF this stays
+within the 10 pF to which the tri-state pads of ``spi_miso`` and ``tdo``
+are characterized. The bond-pad positions are given in the pinout.
 
 .. list-table:: Signal ports
    :header-rows: 1
@@ -154,9 +154,11 @@ A transaction is 40 bits while ``spi_cs_n`` is low: a command byte and a
 32-bit data word. The command byte holds the direction in bit 7 (1 for
 read) and the register address in bits 6:0. In a read, ``spi_miso``
 carries 0 during the command byte and the register value during the data
-word. In a write, the register is written after the 40th rising edge. A
-transaction that ends early writes nothing. ``spi_cs_n`` must stay high for
-at least 8 core cycles between transactions.
+word. A read takes the register's value 4 to 5 core cycles after the
+eighth rising edge of ``spi_sclk``. In a write, the register is written
+after the 40th rising edge. A transaction that ends early writes nothing.
+``spi_cs_n`` must stay high for at least 8 core cycles between
+transactions.
 
 The interface is sampled by ``clk`` through synchronizers, so its timing is
 given in core cycles.
@@ -169,7 +171,8 @@ given in core cycles.
    * - ``spi_sclk`` high time and low time
      - at least 8 core cycles (69.6 ns); fastest ``spi_sclk`` 7.19 MHz
    * - ``spi_mosi`` valid after the falling edge (host)
-     - at most 45% of the ``spi_sclk`` period
+     - at most 45% of the ``spi_sclk`` period, and no later than the rising
+       edge
    * - ``spi_mosi`` held after the rising edge (host)
      - at least 3 core cycles
    * - ``spi_miso`` valid after the falling edge (chip)
@@ -259,6 +262,7 @@ Unused bits read 0.
      - count at HIST_ADDR; reading it advances HIST_ADDR by one
 
 ``irq`` is high while any STATUS bit 4:0 and its enable are both set.
+An event in the cycle of its write-1-to-clear leaves the bit set.
 FRAME_DONE is set and FRAMES counts when the labeler has processed a frame
 end, so every particle of the frame has been queued. CORE_BUSY is high
 while the FIFO, the labeler, the close queue, the accumulator, statistics
@@ -267,10 +271,13 @@ FRAME_DONE is set and CORE_BUSY is low.
 
 Writes to read-only registers are ignored. HIST_ADDR wraps from 511 to 0.
 HIST_DATA returns a prefetched count. The prefetch reads ``hist_store`` at
-HIST_ADDR when HIST_ADDR is written and after every read of HIST_DATA, in
-a cycle in which binning does not use the store. Binning continues during
-a read-out, so a count read while particles are being binned is the count
-at the prefetch, and the order of the two is free. A counter that
+HIST_ADDR when HIST_ADDR is written and after every read of HIST_DATA, in a
+cycle in which binning does not use the store. HIST_CLEAR also clears the
+prefetched count, so HIST_DATA reads 0 from the HIST_CLEAR on, also while
+HIST_BUSY is set. A HIST_DATA read advances HIST_ADDR once its command byte
+is complete, also if the transaction then ends early. Binning continues
+during a read-out, so a count read while particles are being binned is the
+count at the prefetch, and the order of the two is free. A counter that
 increments during a read returns the value before or after the increment.
 
 Reads and writes of CONTROL, CAPTURE and BINNING take effect in the core

@@ -414,9 +414,11 @@ Each bin is a 32-bit count that saturates at 2^32 - 1. After reset, after
 takes 512 core cycles. Binning waits for a clear to finish.
 
 Statistics takes one particle every 8 core cycles at most, the four
-read-modify-write updates of ``hist_store`` being interleaved. This rate is
-what keeps labels free in the densest supported scene: rows of 171
-two-pixel dots on 1,024-pixel lines close 171 particles in each line time.
+read-modify-write updates of ``hist_store`` being interleaved. Labels
+therefore stay free only while, on average, no more than 2.3 (W/2 + B) / 8
+particles close in a line time, 147 on 1,024-pixel lines with 2 pixel
+clocks of blanking. Rows of 171 one-line dots need 83 pixel clocks of line
+blanking.
 
 The record of a particle is sent on the results bus when the record buffer
 is free. While the buffer is busy, closed particles wait in the close queue
@@ -436,8 +438,11 @@ side holds the values stable and acknowledges, and the capture unit loads
 them. A write therefore takes effect from the next frame whose frame
 blanking lasted 32 pixel clocks after the write. After every reset of the
 pixel domain (``rst_n`` or ``cam_reset``) the shadows hold no valid
-settings, and no frame is accepted until a complete copy has been loaded. A
-frame is accepted only when ``CAPTURE_ENABLE`` was set in the copy.
+settings, and no frame is accepted until a complete copy has been loaded.
+A frame is accepted when its ``pix_fval`` rises after 32 pixel clocks of
+frame blanking that follow the release of ``rst_n`` or the write that ends
+CAM_RESET. A frame is accepted only when ``CAPTURE_ENABLE`` was set in the
+copy.
 
 2.8 Results bus
 ---------------
@@ -474,7 +479,8 @@ line ends are hidden behind the accumulator's queue.
    * - each further previous run touched by the same run, merge included
      - 1
    * - run matching a label merged away in the last two lines
-     - 2, and 2 more for each parent pointer followed
+     - 2, and 2 more for each parent pointer followed (4 for a member whose
+       parent is a root)
    * - new run, label never used or just released
      - 1
    * - new run, label from the free list
@@ -507,7 +513,8 @@ line ends are hidden behind the accumulator's queue.
      - configuration, labels of finished frames, histograms
    * - ``soft_reset`` (CONTROL bit 2, self-clearing)
      - both FIFO pointers, labeler, accumulator queue, statistics, counters
-       FRAMES to RECORDS_DROPPED, histograms, results bus (``res_valid`` low)
+       FRAMES to RECORDS_DROPPED, HIST_ADDR, histograms, results bus
+       (``res_valid`` low)
      - configuration and STATUS registers, capture unit
    * - TAP reset (five TCK with TMS high)
      - IR to IDCODE, scan selection and EXTEST off
@@ -528,7 +535,8 @@ for the next frame start.
      - Result
    * - ``rst_n``
      - SPI read of any register
-     - reset value; HIST_DATA reads 0
+     - reset value, except STATUS bit 9 (HIST_BUSY), which is 1 until the
+       clear of the 512 counts after the release ends. HIST_DATA reads 0.
    * - ``rst_n`` or ``cam_reset``
      - the first frame
      - accepted only after the settings copy; the frame whose ``pix_fval``
@@ -553,9 +561,10 @@ The camera cannot be stalled. The core needs, per line, the larger of the
 accumulator's work (2 cycles for each run that merges nothing, 3 for each
 merge) and the labeler's work (section 2.9). A line of W pixels with B pixel
 clocks of blanking gives the core 2.3 (W/2 + B) cycles. A line is supported
-when its work fits in that time, with up to 32 entries carried into the
-next line. A line of 1,024 pixels with 512 single-pixel runs and no merges
-is supported.
+when the FIFO never holds more than 32 entries, each entry counted from the
+pixel clock at which it is written and taken at the costs above. Runs that
+merge at one a pixel clock fill it after about 145 runs. A line of 1,024
+pixels with 512 single-pixel runs and no merges is supported.
 
 When the capture unit finds the FIFO full, it drops the rest of the frame
 and writes a FRAME_END with the discard bit when the frame ends. The
@@ -568,7 +577,8 @@ works through its queue.
 ----------
 
 256 labels serve any scene in which no more than 256 particles are open at
-once. A particle is open from its first run until the scan passes its last
+once and particles close no faster than statistics takes them (section
+2.6). A particle is open from its first run until the scan passes its last
 run on the following line, and a merged-away label is held until the second
 line end after its merge. When a run needs a label and none is free, the
 labeler sets ``LABEL_OVERFLOW`` and discards the frame.
@@ -577,6 +587,8 @@ labeler sets ``LABEL_OVERFLOW`` and discards the frame.
 ---------
 
 A run on line 4,096 or later sets ``LINE_OVERFLOW`` and discards the frame.
+A run on line 4,096 discards the frame before any previous-line run is
+retired, so every particle with a run on line 4,095 is dropped.
 
 4.4 Discarding a frame
 ----------------------

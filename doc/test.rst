@@ -225,7 +225,8 @@ first_fail bits M + 2 to M + 5. In ``doorway_pa_d16`` these are bits 2 to
 14 and 15 to 18.
 
 The results are held until the next BIST_RUN or ``rst_n``. A TAP reset
-and ``SOFT_RESET`` keep them.
+and ``SOFT_RESET`` keep them. A TAP reset or ``SOFT_RESET`` does not stop a
+running BIST, but ``rst_n`` does.
 
 2.4 Macro indices
 -----------------
