@@ -147,11 +147,10 @@ is taken at the pins.
      - change 0 to 7.5 ns after the edge
    * - ``tms``, ``tdi``
      - rising edge of ``tck``
-     - change 0 to 22.5 ns (45%) after the edge
+     - set up 8 ns before the edge, held 0 ns after it
    * - ``tdo``
      - falling edge of ``tck``
-     - valid 27.5 ns after the launching edge, held until the next falling
-       edge, where the tester strobes it
+     - valid at most 15 ns after the edge, unchanged before it
    * - ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - none
      - asynchronous, each reaches its first synchronizer stage within
@@ -163,9 +162,10 @@ is taken at the pins.
      - none
      - 0 in the field, tester pins in scan
 
-The SPI timing is a protocol in core cycles, given in the interface
-specification (section 4), because the pins are sampled through
-synchronizers. ``scan_en`` drives the scan enable of every scan register
+The JTAG figures serve a tester and an IEEE 1149.1 board chain at 20 MHz
+alike (specification, section 7.3). The SPI timing is a protocol in core
+cycles, given in the interface specification (section 4), because the pins
+are sampled through synchronizers. ``scan_en`` drives the scan enable of every scan register
 directly, so it must be held at 0 on the board together with
 ``test_mode``.
 
@@ -314,10 +314,13 @@ pin's cell numbers.
 The output cells capture the core's values rather than their pins, so a
 driven net is checked at the devices that receive it.
 
-``tck`` runs at up to 20 MHz. The tester timing is given in the test
-specification (section 5.3). Between two devices on one chain, an output
-changes on the falling edge in Update-DR and is captured at least two and
-a half TCK periods later, at the rising edge in Capture-DR.
+``tck`` runs at up to 20 MHz, both from a tester and on a board chain.
+The JTAG pin timing of section 3 lets a chain of devices with the same
+figures close at 20 MHz with 2 ns of board wire and TCK skew between
+neighbours (specification, section 7.3), and the tester timing is given in
+the test specification (section 5.3). Between two devices on one chain, an
+output changes on the falling edge in Update-DR and is captured at least
+two and a half TCK periods later, at the rising edge in Capture-DR.
 
 The board test is left with five TCK cycles with TMS high, the last of
 them ending with ``tck`` low. The output pins return to their functional

@@ -746,8 +746,11 @@ synchronizer less than one cycle of either clock apart.
 The capture stages of the boundary-scan register take the input pins and
 the core's outputs into ``tck`` registers with no synchronizer. Only
 SAMPLE/PRELOAD and EXTEST read them, and a bit that changes near the
-capture edge may read either value. These SAMPLE crossings are bounded
-like the crossings above in every mode but ``extest``.
+capture edge may read either value, so no bound would make a SAMPLE
+capture exact. In the four modes other than ``extest`` the register is
+held unselected by case analysis, its capture stages take a constant, and
+these SAMPLE crossings are not timed. The capture stages are timed in
+``extest`` alone (section 7.2).
 
 7.2 Modes
 ---------
@@ -776,9 +779,9 @@ table below.
        an input
      - ``clk``, ``pix_clk`` and ``tck`` at 50 ns
    * - ``extest``
-     - ``test_mode`` 0, ``rst_n`` 1, ``clk``, ``pix_clk`` and the divided
-       clock at 0, boundary-scan output multiplexers on their update
-       stages
+     - ``test_mode`` 0, ``rst_n`` 1, the ``clk`` and ``pix_clk`` trees at 0
+       after the taps of their observe cells, the divided clock at 0,
+       boundary-scan output multiplexers on their update stages
      - ``tck`` at 50 ns
 
 In ``func`` and ``bist`` the ``clk`` leg of the results clock multiplexer is
@@ -807,16 +810,21 @@ this mode too.
 ``extest`` times the boundary-scan register with the pins under its
 control. In the other four modes the output multiplexers of the register
 are held on their functional input. In a board test ``clk`` and
-``pix_clk`` carry static test values, and no path between the core's
-registers and the pins is used, so ``clk``, ``pix_clk`` and the divided
-clock are held at 0 by case analysis rather than defined. Defined, the
-divided clock would fail its period check, because the sign-off limits
-give it a period only in the other four modes, and left out, they would
-leave the core's register clock pins unclocked. The paths from these
-clocks into the capture stages are timed in the other modes as the SAMPLE
-crossings of section 7.1.
+``pix_clk`` carry test values, and no path between the core's registers
+and the pins is used, so the two clocks and the divided clock are held at
+0 by case analysis rather than defined. Defined, the divided clock would
+fail its period check, because the sign-off limits give it a period only
+in the other four modes, and left out, the clocks would leave the core's
+register clock pins unclocked. Each of ``clk`` and ``pix_clk`` is
+observed by its boundary cell (cells 0 and 32) through a tap on the pad's
+net ahead of its clock tree, and the case analysis holds every other load
+of that net, so the two observe paths are timed like those of the other
+input pins.
 
-The input pins are timed in ``extest`` like ``tms`` and ``tdi``. An output
+Every observed input pin is timed in ``extest`` from the falling edge of
+``tck``, at which the driving devices update their cells, with the
+tester's 45% budget of ``tms`` and ``tdi``, to the rising edge in
+Capture-DR. An output
 pin changes on the falling edge of ``tck`` in Update-DR and is strobed at
 the following falling edge, as ``tdo`` is (section 7.3). Against the next
 rising edge it would keep 25 - 22.5 - 0.25 = 2.25 ns, while the
@@ -827,21 +835,57 @@ leaves 27.25 ns.
 7.3 JTAG port
 -------------
 
-``tms`` and ``tdi`` may change up to 22.5 ns (45% of the TCK period) after
-a rising edge of ``tck`` and are sampled at the next rising edge. The TAP
-state changes on the rising edge. The instruction and its decoded selects
-change on the falling edge in Update-IR, and return to IDCODE on the
-falling edge in Test-Logic-Reset and asynchronously while ``rst_n`` is low
-with ``test_mode`` 0. A TAP reset by TMS takes effect on the falling edge
-of its fifth cycle at the latest and needs no further edge of ``tck``.
-``tdo`` changes on the falling edge of ``tck``, and the tester strobes it
-at the following falling edge, one full period later. A strobe at the next
-rising edge would leave the chip 25 - 22.5 = 2.5 ns after its launching
-edge, while the ``sg13g2_IOPadTriOut16mA`` pad alone takes about 4.3 ns
-into the 9.5 pF board load and its own 0.25 pF at the slow corner. With
-the strobe at the following falling edge the chip has 50 - 22.5 = 27.5 ns.
-The output delay of ``tdo`` is therefore referred to the falling edge of
-``tck``.
+The TAP state changes on the rising edge of ``tck``, at which ``tms`` and
+``tdi`` are sampled. The instruction and its decoded selects change on the
+falling edge in Update-IR, and return to IDCODE on the falling edge in
+Test-Logic-Reset and asynchronously while ``rst_n`` is low with
+``test_mode`` 0. A TAP reset by TMS takes effect on the falling edge of its
+fifth cycle at the latest and needs no further edge of ``tck``. ``tdo``
+changes on the falling edge of ``tck``.
+
+Every mode times the JTAG pins for two sources of TCK at 20 MHz, a tester
+and an IEEE 1149.1 board chain, and the tighter of the two binds. The
+guaranteed timing at the pins is given below.
+
+.. list-table:: JTAG pin timing
+   :header-rows: 1
+
+   * - Parameter
+     - Guaranteed
+     - Bound by
+   * - ``tms``, ``tdi`` setup to the rising edge of ``tck``
+     - at most 8 ns
+     - board chain
+   * - ``tms``, ``tdi`` hold after the rising edge of ``tck``
+     - 0 ns
+     - tester
+   * - ``tdo`` valid after the falling edge of ``tck``
+     - at most 15 ns
+     - board chain
+   * - ``tdo`` held after the falling edge of ``tck``
+     - at least 0 ns
+     - tester
+
+In a chain each device changes TDO on the falling edge, and the next device
+samples it at the rising edge half a period later. Those 25 ns hold the
+upstream device's clock-to-TDO, the board's wire and the TCK skew between
+the two devices, and the downstream device's setup. The board's wire and
+skew are given 2 ns. A neighbour with this chip's own figures, at most
+15 ns clock-to-TDO and 8 ns of setup, then closes the half period
+exactly (15 + 2 + 8 = 25 ns), so a chain of such devices works at 20 MHz.
+The constraints therefore take ``tms`` and ``tdi`` as valid 17 ns after the
+falling edge of ``tck`` and ``tdo`` as sampled 10 ns ahead of the next
+rising edge, by a neighbour with up to 3 ns of hold. Data that changes on
+the falling edge is half a period away from the sampling edge on both
+sides, so the chain's hold is met by construction, and the check confirms
+it.
+
+The tester changes ``tms`` and ``tdi`` up to 22.5 ns (45% of the period)
+after a rising edge and strobes ``tdo`` at the falling edge after the one
+that launched it, one full period later (50 - 22.5 = 27.5 ns). Its inputs
+may change at the rising edge itself, which sets the hold of 0 ns. Both
+sets of figures are checked in every mode at the slow and the fast corner,
+with the margins of section 8.1.
 
 7.4 SPI
 -------

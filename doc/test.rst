@@ -755,9 +755,12 @@ interconnect to the four TAP pins.
 
 Boundary scan runs at up to 20 MHz with the timing below. The tester
 strobes the output pins as it strobes ``tdo``, at the falling edge after
-the one that changed them. A strobe at the next rising edge, half a period
-after the change, would leave 2.5 ns beyond the 45% budget, less than an
-output pad needs into 10 pF (specification, section 7.2).
+the one that changed them. A strobe of an output pin at the next rising
+edge, half a period after the change, would leave 2.5 ns beyond the 45%
+budget, less than an output pad needs into 10 pF (specification, section
+7.2). ``tdo`` alone also meets the tighter timing of a board chain, valid
+15 ns after the falling edge, and ``tms`` and ``tdi`` need only 8 ns of
+setup before the rising edge (specification, section 7.3).
 
 .. list-table:: Boundary-scan tester timing
    :header-rows: 1
