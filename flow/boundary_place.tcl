@@ -34,7 +34,80 @@ if {$count == 0} {
   error "boundary_place: no boundary cell u_bsr_* in the netlist"
 }
 
-# Multiplexers first, update stages next
+# --------------------------------------------------------------------------
+# Gates of each cell
+# --------------------------------------------------------------------------
+
+# Synthesis merges a cell's capture and shift multiplexer into gates with
+# generated names. Left free, they follow the TAP's enable nets and the
+# serial output towards the TAP: in r37 the clk cell's a22oi_1 gates sat
+# 700 um from their register and missed the extest budget. Every gate
+# that feeds nothing but one cell's registers is held beside the pad with
+# them.
+proc boundary_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc boundary_gates {members} {
+  set registers {}
+  set names {}
+  foreach inst $members {
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers $inst
+      lappend names [$inst getName]
+    }
+  }
+  set gates {}
+  set pending $registers
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gate [boundary_driver $iterm]
+      if {$gate eq "NULL" || [$gate getName] in $names ||
+          [[$gate getMaster] getType] ne "CORE" || [[$gate getMaster] isSequential] ||
+          [string match sg13g2_tie* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set own 1
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] getName] ni $names} {
+            set own 0
+          }
+        }
+      }
+      if {$own} {
+        lappend names [$gate getName]
+        lappend gates $gate
+        lappend pending $gate
+      }
+    }
+  }
+  return $gates
+}
+
+foreach pin [array names cells_of] {
+  set gates [boundary_gates $cells_of($pin)]
+  lappend cells_of($pin) {*}$gates
+  incr count [llength $gates]
+}
+
+# Multiplexers first, update stages next, their gates last
 proc boundary_rank {inst} {
   set name [$inst getName]
   if {[string match *.u_mux.* $name]} {
@@ -43,7 +116,10 @@ proc boundary_rank {inst} {
   if {[string match *update_q* $name]} {
     return 1
   }
-  return 2
+  if {[string match u_bsr_* $name]} {
+    return 2
+  }
+  return 3
 }
 
 # --------------------------------------------------------------------------
@@ -116,9 +192,8 @@ proc boundary_gaps {row} {
 # Each pin's cells go into the free row sites nearest the core-side pins of
 # its pad and are held there (FIRM), so that the placer, the scan stitcher
 # and the tree builder see them where they stay. The multiplexer takes the
-# site nearest the pad, then the update stage, then the capture stage. Only
-# multiplexers and registers are held, and their gates and tie cells follow
-# them by connectivity.
+# site nearest the pad, then the update stage, the capture stage and the
+# gates that feed them alone. Tie cells follow by connectivity.
 set reach [expr {300 * [$block getDbUnitsPerMicron]}]
 
 foreach pin [lsort [array names cells_of]] {
@@ -144,8 +219,12 @@ foreach pin [lsort [array names cells_of]] {
   set target_y [expr {$target_y / [llength $points]}]
 
   set ordered [lsort -command {apply {{a b} {
-    expr {[boundary_rank $a] - [boundary_rank $b]}
-  }}} [lsort -dictionary -decreasing $cells_of($pin)]]
+    set rank [expr {[boundary_rank $a] - [boundary_rank $b]}]
+    if {$rank != 0} {
+      return $rank
+    }
+    string compare [$b getName] [$a getName]
+  }}} $cells_of($pin)]
 
   foreach inst $ordered {
     set width [[$inst getMaster] getWidth]
@@ -191,4 +270,4 @@ foreach pin [lsort [array names cells_of]] {
     u_pad_$pin [llength $ordered] \
     [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $target_x) + abs(([$box yMin] + [$box yMax]) / 2 - $target_y)) / [$block getDbUnitsPerMicron]}]]
 }
-puts "boundary_place: $count boundary cells held beside their pads"
+puts "boundary_place: $count boundary cells and gates held beside their pads"
