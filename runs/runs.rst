@@ -396,3 +396,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.26
      - r36_eco_trial.rst
+   * - r37 release run of 5ab1d23, doorway_pa, stopped
+     - 5ab1d23
+     - global routing, stopped
+     - not read (extest -0.07 after the tree, placement parasitics)
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+     - r37_chain_timing_stopped.rst
+   * - r38 release run of 5ab1d23, doorway_pa_d16, stopped
+     - 5ab1d23
+     - hold repair, stopped
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+     - r37_chain_timing_stopped.rst
