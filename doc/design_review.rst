@@ -19,7 +19,8 @@ the same way. Rows D1 to D5 are the review of the 16-direction derivative
 ``doorway_pa_d16`` (specification, section 12), read against the
 requirements across the whole design. Rows B1 to B5 are the review of
 the boundary-scan register that release 1.3 adds to both chips, read
-against IEEE 1149.1, the board test and the flow. The table gives the fix
+against IEEE 1149.1, the board test and the flow, and rows B6 and B7 a
+later reading of its constraints against a board chain. The table gives the fix
 that the specification now holds and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -277,8 +278,9 @@ The findings, their fixes and their cover are listed in this table.
        give it a period only in the other modes. Outputs updated on the
        falling edge and timed against the next rising edge keep 2.25 ns,
        while the 30 mA pad needs about 4.1 ns into 10 pF.
-     - ``extest.sdc`` holds ``clk``, ``pix_clk`` and the divided clock
-       constant by case analysis, with the reason beside it. The boundary
+     - ``extest.sdc`` holds the ``clk`` and ``pix_clk`` trees after the
+       taps of their observe cells and the divided clock constant by case
+       analysis, with the reason beside it. The boundary
        cells' capture stages are timed against ``tck`` in ``extest``; func,
        bist, shift and capture hold the TAP's ``boundary_selected`` at 0,
        so SAMPLE's capture of live pins, asynchronous by design, is timed
@@ -316,3 +318,26 @@ The findings, their fixes and their cover are listed in this table.
        it against the placed pads and fails on any difference.
      - ``make boundary-order`` and its twin ``make boundary-order-fails``
        (two pads swapped); ``make boundary-sim`` on the final netlist
+   * - B6
+     - high
+     - In a 20 MHz IEEE 1149.1 chain the next device samples ``tdo`` at the
+       rising edge 25 ns after its launching falling edge, and ``tms`` and
+       ``tdi`` come from the upstream device's falling edge. Timed for a
+       tester alone, ``tdo`` was guaranteed 27.5 ns after its edge and
+       ``tms`` and ``tdi`` 27.5 ns of setup, so no mode checked a chain.
+     - Every mode times the JTAG pins for the chain beside the tester:
+       ``tdo`` valid 15 ns after the falling edge and ``tms`` and ``tdi``
+       set up 8 ns before the rising edge, with 2 ns of board wire and
+       skew (specification, section 7.3).
+     - sign-off timing in all five modes of each chip (r39, r40)
+   * - B7
+     - medium
+     - Case analysis at the ``clk`` and ``pix_clk`` ports in ``extest``
+       makes the observe cells of these pins (cells 0 and 32) capture a
+       constant, so the board test of the two clock nets rests on
+       untimed paths.
+     - ``extest`` holds each tree at 0 after the tap of its observe cell,
+       and the observe paths are timed like the other input pins. The
+       capture and shift gates of every cell are held beside its pad
+       (r37: the ``clk`` cell's gates 700 um away missed by 0.07 ns).
+     - sign-off timing in ``extest`` of each chip (r39, r40)

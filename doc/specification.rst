@@ -884,7 +884,7 @@ The tester changes ``tms`` and ``tdi`` up to 22.5 ns (45% of the period)
 after a rising edge and strobes ``tdo`` at the falling edge after the one
 that launched it, one full period later (50 - 22.5 = 27.5 ns). Its inputs
 may change at the rising edge itself, which sets the hold of 0 ns. Both
-sets of figures are checked in every mode at the slow and the fast corner,
+sets of figures are checked in every mode and at every corner,
 with the margins of section 8.1.
 
 7.4 SPI

@@ -228,6 +228,11 @@ foreach pin [lsort [array names cells_of]] {
 
   foreach inst $ordered {
     set width [[$inst getMaster] getWidth]
+
+    # Each cell keeps its own width free beside it, because the placement
+    # repair may upsize a held cell. In r40 an upsized register at the end
+    # of a row stood 0.48 um beyond it and failed detailed placement.
+    set room [expr {2 * $width}]
     set best {}
     foreach row $::boundary_rows {
       set box [$row getBBox]
@@ -239,15 +244,15 @@ foreach pin [lsort [array names cells_of]] {
       set site   [$row getSpacing]
       foreach gap [boundary_gaps $row] {
         lassign $gap left right
-        if {$right - $left < $width} {
+        if {$right - $left < $room} {
           continue
         }
-        set x [expr {min(max($target_x - $width / 2, $left), $right - $width)}]
+        set x [expr {min(max($target_x - $width / 2, $left), $right - $room)}]
         set x [expr {$origin + (($x - $origin) / $site) * $site}]
         if {$x < $left} {
           incr x $site
         }
-        if {$x + $width > $right} {
+        if {$x + $room > $right} {
           continue
         }
         set cost [expr {abs($x + $width / 2 - $target_x) + abs($row_y - $target_y)}]
@@ -263,7 +268,7 @@ foreach pin [lsort [array names cells_of]] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
-    lappend ::boundary_taken($row) [list $x [expr {$x + $width}]]
+    lappend ::boundary_taken($row) [list $x [expr {$x + $room}]]
   }
   set box [[lindex $ordered 0] getBBox]
   puts [format "boundary_place: %-16s %d cells, multiplexer or first cell %.1f um from the pad" \
