@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r37_chain_timing_stopped.rst : release runs of 5ab1d23, stopped at the tree
+.. r37_chain_timing_stopped.rst : release runs r37 to r40, stopped or failed
 .. ==========================================================================
 
 =============================================
-r37 and r38 stopped at the clock tree
+r37 to r40, stopped or failed before routing
 =============================================
 
 r37 (``make signoff NUM_CORES=8``) and r38 (``make signoff DIRECTIONS=16
@@ -52,8 +52,8 @@ setup.
 de62c3e holds every gate that feeds nothing but one cell's registers
 beside its pad with them (``flow/boundary_place.tcl``): four gates for an
 input cell, five for an output cell and ten for ``spi_miso``, 264 cells
-and gates in all. The release runs r39 and r40 of de62c3e read, at the
-same stage and in the same session:
+and gates in all. The release run r39 of de62c3e read, at the same stage
+and in the same session:
 
 .. list-table:: Extest setup at the slow corner after hold repair, placement parasitics
    :header-rows: 1
@@ -71,3 +71,21 @@ same stage and in the same session:
 In r39 ``tdo`` has 4.64 ns, ``tdi`` 4.29 ns and ``tms`` 3.29 ns in the
 same session. Neither r37 nor r38 reached routing, and r38's tree was not
 read.
+
+3 r40 and the row end
+=====================
+
+r40, the derivative's release run of de62c3e (``make signoff
+DIRECTIONS=16 NUM_CORES=7``), failed in detailed placement eight minutes
+in::
+
+    [WARNING DPL-0004] Placed in rows check failed (1).
+     u_bsr_irq.serial_out$_DFFE_PP_
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The held register had been placed at the east end of its row, and the
+placement repair had upsized it to ``sg13g2_dfrbpq_2``, whose right edge
+stood at 3176.16 um against the row's 3175.68 um. fc0432b gives every held
+cell its own width of free sites beside it. r39 was stopped in detailed
+routing at 01:41, since a release needs both chips at one commit, and the
+release runs r41 and r42 of fc0432b followed.

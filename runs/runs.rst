@@ -416,3 +416,23 @@ says otherwise. Area is standard-cell area without fill.
      - not reached
      - not read
      - r37_chain_timing_stopped.rst
+   * - r39 release run of de62c3e, doorway_pa, stopped
+     - de62c3e
+     - detailed routing, stopped
+     - not read (extest 2.47 after the tree, placement parasitics)
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
+     - r37_chain_timing_stopped.rst
+   * - r40 release run of de62c3e, doorway_pa_d16, failed
+     - de62c3e
+     - detailed placement, failed (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - r37_chain_timing_stopped.rst
