@@ -46,7 +46,10 @@ proc clock_tree_loads {pin} {
   return $loads
 }
 
+# Core clock tree held at 0 behind its observe tap
 set_case_analysis 0 [clock_tree_loads clk]
+
+# Pixel clock tree held at 0 behind its observe tap
 set_case_analysis 0 [clock_tree_loads pix_clk]
 
 # The divided clock comes from a register on clk, which the timer does not
