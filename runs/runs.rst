@@ -436,3 +436,23 @@ says otherwise. Area is standard-cell area without fill.
      - not reached
      - not reached
      - r37_chain_timing_stopped.rst
+   * - r41 run of fc0432b, doorway_pa, sign-off stopped
+     - fc0432b
+     - ECO GDS; sign-off stopped before DRC and LVS; own checks
+     - 0.278
+     - 0
+     - 0.082 fast
+     - 0
+     - not run
+     - not read
+     - r41_chain_timing.rst
+   * - r42 run of fc0432b, doorway_pa_d16, sign-off stopped
+     - fc0432b
+     - ECO GDS; sign-off stopped before routing, DRC and LVS; own checks
+     - 0.104
+     - 0
+     - 0.091 fast
+     - not read
+     - not run
+     - not read
+     - r41_chain_timing.rst

@@ -21,6 +21,12 @@ timing ECO): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
 unit, inside the pad ring.
 
+Neither chip is signed off. The 12-direction chip of record is release
+1.1 (1b69811, run r25) and the derivative's is release 1.3 (7228d0f, run
+r35), each with sign-off's top-layer 'tool:' row open. The sections
+below give each release, and the last one the JTAG chain timing that
+followed release 1.3, whose runs have no verdict yet.
+
 ## Release 1.1
 
 Release 1.1 is commit 1b69811. **The design is not signed off**, because
@@ -285,6 +291,83 @@ release runs of 7228d0f, r36 a trial of ab300df.
   `boundary_selected` is held at 0; the capture stages are timed in extest.
 - The bench runs take 52 s (r34) and 72 s (r35) together, over the 40 s
   that sign-off asks.
+
+## After release 1.3: JTAG chain timing
+
+This round changes constraints and the placement of the boundary-scan
+cells, and no RTL. Every mode now times the JTAG pins for an IEEE 1149.1
+board chain at 20 MHz beside the tester: `tdo` valid 15 ns after the
+falling edge of `tck`, and `tms` and `tdi` set up 8 ns before the rising
+edge, with 2 ns of board wire and skew (specification, section 7.3). In
+`extest` the `clk` and `pix_clk` trees are held at 0 behind the taps of
+their observe cells rather than at the ports, so cells 0 and 32 are timed
+like every other input pin. Each boundary-scan cell's capture and shift
+gates are held beside its pad with its registers, with room for the
+placement repair to upsize them (`runs/r37_chain_timing_stopped.rst`).
+
+**Neither chip is released in this round.** fc0432b was run for both
+chips side by side from 01:43, each a clean clone into an empty build
+folder: r41 (`make signoff NUM_CORES=7`) and r42 (`make signoff
+DIRECTIONS=16 NUM_CORES=8`), recorded in `runs/r41_chain_timing.rst`. The
+kernel's out-of-memory killer stopped sign-off in both, after 28 and 23
+of its groups, while checks of the project's own ran beside them on the
+same machine, so neither run has a verdict and both stand as trials.
+DRC and LVS did not run in either. Before the stop:
+
+- Both chips failed the exceptions check on the two new `extest` case
+  analyses, whose reason stood above the procedure that they call rather
+  than on the line above them. 1d0cb4d moves it there and changes no
+  constraint; `signoff run --only exceptions` on r41's and r42's
+  databases then passed on both chips.
+- `doorway_pa_d16` failed capacitance at the slow corner: a hold delay
+  cell of the tree's hold repair, `hold14183`, drives 303.6 fF against
+  300 fF. The ECO's long-wire pass skips delay-cell drivers, and its
+  sizing pass takes buffers alone. The miss stands in `signoff/pending`.
+- Every timing item passed on both chips (slack 93 of 93), and on r41
+  every electrical item, the routing items but the top-layer 'tool:' row,
+  IR drop and mutants.
+
+Release 1.1 (1b69811) stays the 12-direction chip of record and release
+1.3 (7228d0f, r35) the derivative's. The table gives r41's and r42's
+figures; timing is sign-off's, on extracted parasitics, slow / typical /
+fast.
+
+| Target | Specification | `doorway_pa` r41 (fc0432b) | `doorway_pa_d16` r42 (fc0432b) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, or OPEN on the 'tool:' row | stopped after 28 groups; failed exceptions (fixed in 1d0cb4d) | stopped after 23 groups; failed exceptions as r41, and capacitance (1 pin at 303.6 fF) | open |
+| Setup, func and bist | met at the slow corner | 0.278 / 3.080 / 3.782 ns | 0.104 / 3.065 / 3.765 ns | met |
+| Setup, shift and capture | 20 MHz test clock | 2.514 / 4.360 / 5.356 ns (`tms`, chain timing) | 2.954 / 4.578 / 5.479 ns (`tdi`) | met |
+| Setup, extest | 45% of the `tck` period at the pins | 1.506 / 1.590 / 1.675 ns (`clk` observe cell) | 2.073 / 1.940 / 1.911 ns (`clk` observe cell) | met |
+| Hold, func and bist | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 ns | 0.311 / 0.176 / 0.091 ns | met |
+| Hold, shift and capture | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 ns | 0.291 / 0.174 / 0.093 ns | met |
+| Hold, extest | 0.05 ns uncertainty | 0.335 / 0.186 / 0.101 ns | 0.338 / 0.194 / 0.112 ns | met |
+| Recovery, removal | closed | 0.794 and 0.145 ns | 1.174 and 0.053 ns | met |
+| `tdo`, board chain | valid 15 ns after the falling edge | slack 5.696 ns slow, 10.399 fast (the path takes 9.05 ns) | 5.179 / 10.204 ns (9.57 ns) | met |
+| `tdo` hold | not before the falling edge | 2.861 ns fast | 3.020 ns fast | met |
+| `tms`, `tdi`, board chain | 8 ns of setup | `tms` 2.514, `tdi` 3.180 ns slow | `tms` 2.996, `tdi` 2.954 ns slow | met |
+| Observe cells of `clk` and `pix_clk` | timed in extest | 1.506 and 2.108 ns slow | 2.073 and 2.208 ns slow | met |
+| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.846 / 0.104 | 1.831 / 0.111 | met |
+| `res_ready` setup | as released: r25 0.638, r28 0.777 | 0.895 | 0.442 | met; the derivative below its release |
+| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 6.276 / 0.116 | 6.598 / 0.091 | met |
+| Loops after the ECO (`make loop-report`) | met at the slow corner | `g_bank[0..5]` 1.083, 1.117, 1.346, 0.434, 0.560, 0.375, area 0.866, `eq_table` 1.745 | `g_bank[0..6]` 1.197, 1.298, 1.414, 0.207, 0.927, 0.321, 1.195; the rest not read | met |
+| Scan chains, boundary-scan register | 10 chains within 5 flops; 40 cells | 822 to 823 flops, one lockup latch each; 40 cells, 61 registers | 950 to 951 flops; 40 cells, 61 registers | met |
+
+### Open after release 1.3
+
+- A release run of both chips at one commit, 1d0cb4d or later, left to
+  itself on the machine: r41 and r42 have no verdict, and DRC and LVS did
+  not run on their databases.
+- `doorway_pa_d16`: the ECO must cover a delay cell that drives a long
+  wire (`hold14183`, 303.6 fF against 300 fF in r42); listed in
+  `signoff/pending`.
+- `doorway_pa_d16`: `res_ready` setup is 0.442 ns in r42, below its
+  release (0.514 ns in r35) and the 12-direction chip (0.895 ns in r41).
+- The hold of `tms` and `tdi` at the pins was not read apart from the
+  endpoints' worst paths, which all pass.
+- The open items of release 1.3 that this round does not touch stay open:
+  the derivative's middle bank row (`g_bank[3]` 0.207 ns in r42), the
+  bench time (72 s against 40 s), the JEP106 field and the top-layer
+  'tool:' rows.
 
 ## Layout of the repository
 
