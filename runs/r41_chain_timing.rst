@@ -153,3 +153,14 @@ camera inputs 1.846 / 0.104 ns (r41) and 1.831 / 0.111 ns (r42);
 ``res_ready`` 0.895 and 0.442 ns; results outputs 6.276 / 0.116 and
 6.598 / 0.091 ns (r25: 1.811 / 0.105, 0.638, 6.000 / 0.132; r28: 1.511 /
 0.115, 0.777, 5.814 / 0.145).
+
+5 Not run or not checked
+========================
+
+DRC and LVS did not run on either database; a separate ``signoff run
+--only drc,lvs`` on r41's had not finished when these records were
+written. The own checks ran after the stop and were still in the
+final-netlist simulations at that time: the chain checks (822 to 823 and
+950 to 951 flops, 61 boundary-scan registers) had passed and their twins
+had failed, and no other result is recorded here. The loop report of the
+flow's database before the ECO was not read.

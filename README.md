@@ -362,6 +362,8 @@ fast.
   `signoff/pending`.
 - `doorway_pa_d16`: `res_ready` setup is 0.442 ns in r42, below its
   release (0.514 ns in r35) and the 12-direction chip (0.895 ns in r41).
+- The own checks of r41 and r42 were still in the final-netlist
+  simulations when this was written, and are not recorded.
 - The hold of `tms` and `tdi` at the pins was not read apart from the
   endpoints' worst paths, which all pass.
 - The open items of release 1.3 that this round does not touch stay open:
