@@ -327,8 +327,24 @@ foreach net [get_nets *] {
   if {[dict exists $drive_plan $name] || (!$heavy && [setup_slack $driver] > $::env(ECO_DRIVE_SLACK))} {
     continue
   }
-  if {[regexp {_(buf|inv|dlygate)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+  # Buffers are sized below. An inverter or a delay cell is buffered only
+  # when heavy, and only if no load is close to a hold miss, since its
+  # faster output takes delay from every load: a dlygate4sd3_1 of the
+  # flow's hold repair drove 303.6 fF against its 300 fF limit in r42.
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {[regexp {_buf_} $master] || ([regexp {_(inv|dlygate)} $master] && !$heavy)} {
     continue
+  }
+  if {[regexp {_(inv|dlygate)} $master]} {
+    set load_hold [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+      set load [get_full_name $load]
+      if {![dict exists $hold_slack $load]} { continue }
+      dict get $hold_slack $load
+    }]
+    if {[llength $load_hold] > 0 && [tcl::mathfunc::min {*}$load_hold] < $::env(ECO_SPLIT_HOLD)} {
+      puts "eco_timing: capacitance at $name left, a load has [tcl::mathfunc::min {*}$load_hold] ns of hold slack"
+      continue
+    }
   }
   set far {}
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -338,6 +354,8 @@ foreach net [get_nets *] {
   }
   if {[llength $far] > 0} {
     dict set drive_plan $name $far
+  } elseif {$heavy} {
+    puts "eco_timing: capacitance at $name left, no load beyond $far_um um"
   }
 }
 
