@@ -456,3 +456,23 @@ says otherwise. Area is standard-cell area without fill.
      - not run
      - not read
      - r41_chain_timing.rst
+   * - r43 release run of release 1.4, doorway_pa
+     - 50f0f70
+     - ECO GDS, whole sign-off, own checks
+     - 0.278
+     - 0
+     - 0.082 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.26
+     - r43_release_1_4.rst
+   * - r44 release run of release 1.4, doorway_pa_d16; own checks fail on clk skew and utilization
+     - 50f0f70
+     - ECO GDS, whole sign-off, own checks
+     - 0.088
+     - 0
+     - 0.061 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.51
+     - r43_release_1_4.rst

@@ -16,16 +16,19 @@ derivative `doorway_pa_d16` with 13 SRAM macros (release 1.2 below).
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.1 (run r25, after the
-timing ECO): seven 256x64 banks in the north, the labeler's macros
-south-centre and the histogram store south-east, registers coloured by
-unit, inside the pad ring.
+The picture is the database of record of release 1.4 (run r43 at
+50f0f70, after the timing ECO): seven 256x64 banks in the north, the
+labeler's macros south-centre and the histogram store south-east,
+registers coloured by unit, inside the pad ring.
 
-Neither chip is signed off. The 12-direction chip of record is release
-1.1 (1b69811, run r25) and the derivative's is release 1.3 (7228d0f, run
-r35), each with sign-off's top-layer 'tool:' row open. The sections
-below give each release, and the last one the JTAG chain timing that
-followed release 1.3, whose runs have no verdict yet.
+Neither chip is signed off, since only SIGNOFF PASS is: sign-off's
+top-layer item cannot judge a level whose ports are bond pads, and stays
+open under its 'tool:' row. Release 1.4 (50f0f70, run r43) is the
+12-direction chip of record, with SIGNOFF OPEN on that row alone. The
+derivative's release-1.4 run r44 gave the same verdict but fails two own
+checks (`clk` register skew and utilization), so release 1.3 (7228d0f,
+run r35) stays its chip of record. The sections below give each release
+in turn; the last one, release 1.4, is the present state.
 
 ## Release 1.1
 
@@ -292,84 +295,107 @@ release runs of 7228d0f, r36 a trial of ab300df.
 - The bench runs take 52 s (r34) and 72 s (r35) together, over the 40 s
   that sign-off asks.
 
-## After release 1.3: JTAG chain timing
+## Release 1.4: JTAG chain timing
 
-This round changes constraints and the placement of the boundary-scan
-cells, and no RTL. Every mode now times the JTAG pins for an IEEE 1149.1
-board chain at 20 MHz beside the tester: `tdo` valid 15 ns after the
-falling edge of `tck`, and `tms` and `tdi` set up 8 ns before the rising
-edge, with 2 ns of board wire and skew (specification, section 7.3). In
-`extest` the `clk` and `pix_clk` trees are held at 0 behind the taps of
-their observe cells rather than at the ports, so cells 0 and 32 are timed
-like every other input pin. Each boundary-scan cell's capture and shift
-gates are held beside its pad with its registers, with room for the
-placement repair to upsize them (`runs/r37_chain_timing_stopped.rst`).
+Release 1.4 changes constraints, the placement of the boundary-scan cells
+and the timing ECO, and no RTL. Every mode times the JTAG pins for an
+IEEE 1149.1 board chain at 20 MHz beside the tester: `tdo` valid 15 ns
+after the falling edge of `tck`, and `tms` and `tdi` set up 8 ns before
+the rising edge, with 2 ns of board wire and skew (specification, section
+7.3). In `extest` the `clk` and `pix_clk` trees are held at 0 behind the
+taps of their observe cells rather than at the ports, so cells 0 and 32 are
+timed like every other input pin. Each boundary-scan cell's capture and
+shift gates are held beside its pad with its registers, with room for the
+placement repair to upsize them. The ECO buffers an inverter or a delay
+cell that drives a heavy net, as it does other gates, unless a load is
+close to a hold miss.
 
-**Neither chip is released in this round.** fc0432b was run for both
-chips side by side from 01:43, each a clean clone into an empty build
-folder: r41 (`make signoff NUM_CORES=7`) and r42 (`make signoff
-DIRECTIONS=16 NUM_CORES=8`), recorded in `runs/r41_chain_timing.rst`. The
-kernel's out-of-memory killer stopped sign-off in both, after 28 and 23
-of its groups, while checks of the project's own ran beside them on the
-same machine, so neither run has a verdict and both stand as trials.
-DRC and LVS did not run in either. Before the stop:
+Release 1.4 is commit 50f0f70. Its release runs, each a clean clone of
+50f0f70 beside the project's folder into an empty build folder, ran side
+by side from 06:43, untouched (`runs/r43_release_1_4.rst`):
 
-- Both chips failed the exceptions check on the two new `extest` case
-  analyses, whose reason stood above the procedure that they call rather
-  than on the line above them. 1d0cb4d moves it there and changes no
-  constraint; `signoff run --only exceptions` on r41's and r42's
-  databases then passed on both chips.
-- `doorway_pa_d16` failed capacitance at the slow corner: a hold delay
-  cell of the tree's hold repair, `hold14183`, drives 303.6 fF against
-  300 fF. The ECO's long-wire pass skips delay-cell drivers, and its
-  sizing pass takes buffers alone. The miss stands in `signoff/pending`.
-- Every timing item passed on both chips (slack 93 of 93), and on r41
-  every electrical item, the routing items but the top-layer 'tool:' row,
-  IR drop and mutants.
+- **`doorway_pa` is released at 50f0f70.** r43 (`make signoff
+  NUM_CORES=7`) gave SIGNOFF OPEN with the top-layer 'tool:' row alone, 28
+  groups passed, DRC and LVS among them. Every own check passed and
+  every twin failed as it must, the three final-netlist simulations among
+  them: scan shift and capture (560 s), BIST clean and with each of the
+  11 macros stuck and named, and the boundary-scan simulation driven from
+  the BSDL (22 s).
+- **`doorway_pa_d16` is not released at 50f0f70.** r44 (`make signoff
+  DIRECTIONS=16 NUM_CORES=8`) gave SIGNOFF OPEN with the same row alone,
+  28 groups passed, but two of its own checks fail: `clk` register skew
+  is 1.132 ns at the slow corner against 0.87 ns, on `g_bank[1]`'s gated
+  operand branch, and utilization is 54.003% against 53% +/- 1 point.
+  Every other own check passed, the three final-netlist simulations
+  among them (scan 837 s, BIST with each of the 13 macros stuck and
+  named, boundary scan 19 s). Release 1.3 (7228d0f, r35) stays the derivative's chip of
+  record; it predates the JTAG chain timing and the `extest` observe
+  paths of this release.
 
-Release 1.1 (1b69811) stays the 12-direction chip of record and release
-1.3 (7228d0f, r35) the derivative's. The table gives r41's and r42's
-figures; timing is sign-off's, on extracted parasitics, slow / typical /
-fast.
+Neither chip is signed off, since only SIGNOFF PASS is. The trials before
+these runs, r37 to r42, are recorded in `runs/r37_chain_timing_stopped.rst`
+and `runs/r41_chain_timing.rst`. The pinout, chain map and BSDL of each
+chip are generated from its release-1.4 run's database (r43, r44).
 
-| Target | Specification | `doorway_pa` r41 (fc0432b) | `doorway_pa_d16` r42 (fc0432b) | State |
+The table gives both release runs against the targets; timing is
+sign-off's, on extracted parasitics, slow / typical / fast, in ns.
+
+| Target | Specification | `doorway_pa` r43 (50f0f70) | `doorway_pa_d16` r44 (50f0f70) | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, or OPEN on the 'tool:' row | stopped after 28 groups; failed exceptions (fixed in 1d0cb4d) | stopped after 23 groups; failed exceptions as r41, and capacitance (1 pin at 303.6 fF) | open |
-| Setup, func and bist | met at the slow corner | 0.278 / 3.080 / 3.782 ns | 0.104 / 3.065 / 3.765 ns | met |
-| Setup, shift and capture | 20 MHz test clock | 2.514 / 4.360 / 5.356 ns (`tms`, chain timing) | 2.954 / 4.578 / 5.479 ns (`tdi`) | met |
-| Setup, extest | 45% of the `tck` period at the pins | 1.506 / 1.590 / 1.675 ns (`clk` observe cell) | 2.073 / 1.940 / 1.911 ns (`clk` observe cell) | met |
-| Hold, func and bist | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 ns | 0.311 / 0.176 / 0.091 ns | met |
-| Hold, shift and capture | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 ns | 0.291 / 0.174 / 0.093 ns | met |
-| Hold, extest | 0.05 ns uncertainty | 0.335 / 0.186 / 0.101 ns | 0.338 / 0.194 / 0.112 ns | met |
-| Recovery, removal | closed | 0.794 and 0.145 ns | 1.174 and 0.053 ns | met |
-| `tdo`, board chain | valid 15 ns after the falling edge | slack 5.696 ns slow, 10.399 fast (the path takes 9.05 ns) | 5.179 / 10.204 ns (9.57 ns) | met |
-| `tdo` hold | not before the falling edge | 2.861 ns fast | 3.020 ns fast | met |
-| `tms`, `tdi`, board chain | 8 ns of setup | `tms` 2.514, `tdi` 3.180 ns slow | `tms` 2.996, `tdi` 2.954 ns slow | met |
-| Observe cells of `clk` and `pix_clk` | timed in extest | 1.506 and 2.108 ns slow | 2.073 and 2.208 ns slow | met |
-| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.846 / 0.104 | 1.831 / 0.111 | met |
-| `res_ready` setup | as released: r25 0.638, r28 0.777 | 0.895 | 0.442 | met; the derivative below its release |
-| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 6.276 / 0.116 | 6.598 / 0.091 | met |
-| Loops after the ECO (`make loop-report`) | met at the slow corner | `g_bank[0..5]` 1.083, 1.117, 1.346, 0.434, 0.560, 0.375, area 0.866, `eq_table` 1.745 | `g_bank[0..6]` 1.197, 1.298, 1.414, 0.207, 0.927, 0.321, 1.195; the rest not read | met |
-| Scan chains, boundary-scan register | 10 chains within 5 flops; 40 cells | 822 to 823 flops, one lockup latch each; 40 cells, 61 registers | 950 to 951 flops; 40 cells, 61 registers | met |
+| Sign-off | SIGNOFF PASS, or OPEN on the 'tool:' row | OPEN: routing's top-layer row alone; 28 groups passed | OPEN: routing's top-layer row alone; 28 groups passed | open on the 'tool:' row alone |
+| Setup, func and bist | 115 MHz at the slow corner | 0.278 / 3.080 / 3.782 (labeler `candidate_label[2]`) | 0.088 / 3.065 / 3.767 (labeler `line_overflow_pulse`) | met |
+| Setup, shift and capture | 20 MHz test clock; chain inputs 8 ns before the rising edge | 2.514 / 4.360 / 5.356 (`tms`) | 2.944 / 4.602 / 5.498 (`tms`, `tdi`) | met |
+| Setup, extest | 45% of the `tck` period at the pins | 1.506 / 1.590 / 1.675 (`clk` observe cell) | 2.070 / 1.937 / 1.908 (`clk` observe cell) | met |
+| Hold, func and bist | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 | 0.289 / 0.164 / 0.082 | met |
+| Hold, shift and capture | 0.05 ns uncertainty | 0.300 / 0.173 / 0.082 | 0.289 / 0.164 / 0.061 | met |
+| Hold, extest | 0.05 ns uncertainty | 0.335 / 0.186 / 0.101 | 0.332 / 0.191 / 0.110 | met |
+| Recovery, removal | closed | 0.794 and 0.145 | 1.074 and 0.049 | met |
+| `tdo`, board chain | valid 15 ns after the falling edge | slack 5.696 slow, 10.399 fast: the path takes 9.05 ns | 5.215 / 10.202: 9.54 ns | met |
+| `tdo` hold | not before the falling edge | 2.861 fast | 3.023 fast | met |
+| `tms`, `tdi`, board chain | 8 ns of setup | 2.514 and 3.180 slow | 2.944 and 3.000 slow | met |
+| `tms`, `tdi` hold | 0 ns after the rising edge (tester) | `tms` 0.54, `tdi` 0.66 fast (own OpenSTA session on sign-off's database and fast SPEF, shift mode) | `tms` 0.60, `tdi` 0.44 fast (the same) | met |
+| Observe cells of `clk` and `pix_clk` | timed in extest | 1.506 and 2.108 slow | 2.070 and 2.214 slow | met |
+| Camera ports (setup slow, hold fast) | as released: r25 1.811 / 0.105, r28 1.511 / 0.115 | 1.846 / 0.104 | 1.831 / 0.117 | met |
+| `res_ready` setup | as released: r25 0.638, r28 0.777 | 0.895 | 0.438 | met; the derivative below its earlier releases |
+| Results bus (setup slow, hold fast) | as released: r25 6.000 / 0.132, r28 5.814 / 0.145 | 6.276 / 0.116 | 6.633 / 0.100 | met |
+| Loops after the ECO (`make loop-report`) | met at the slow corner | `g_bank[0..5]` 1.083, 1.117, 1.346, 0.434, 0.560, 0.375, area 0.866, `eq_table` 1.745; before the ECO `g_bank[3]` 0.221 | `g_bank[0..7]` 1.280, 1.356, 1.446, 0.197, 0.960, 0.196, 1.175, 1.081, area 0.966, `eq_table` 2.478; before the ECO `g_bank[3]` -0.094, `[5]` -0.360 | met; the aim before the ECO missed by `g_bank[3]` (12) and `g_bank[3]`, `[5]` (16) |
+| Crossings, electrical, clocks, exceptions | every crossing listed; Liberty's limits | 19 of 19, 46 of 46, 49 of 49, 3 of 3 | the same | met |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 58 s; 99.54 / 98.36%; 26 of 30, 18 of 20 | 78 s; 99.44 / 98.23%; 26 of 30, 18 of 20 | met; bench over 40 s |
+| Utilization, die | 53% +/- 1 point; outline as released | 53.73%; 3523.00 x 2131.92 um | **54.003%**; 3523.00 x 2407.86 um | met in r43; missed in r44 by 0.003 points |
+| IR drop, workload and BIST run | 1.6%; under 2% at 1.25 times | 0.60% at 101.6 mW; VDD 0.90%, VSS 1.13% at 142.9 mW | 0.73% at 119.4 mW; VDD 0.99%, VSS 1.49% at 175.8 mW | met |
+| `clk` register skew | at most 0.87 ns | 0.640 slow, 0.394 fast | **1.132** slow, 0.706 fast | met in r43; missed in r44 |
+| DRC, LVS | clean | no marker counted (928 Pad.fR inside black boxes noted; extra rules not run); LVS 28 of 28 | the same | met, extra rules not run |
+| BIST, scan, boundary scan | under 50,000 cycles; 10 balanced chains; 40 cells in pad order | 10,280 cycles (10,282 on the netlist, each of 11 stuck macros named); chains 822 to 823, one lockup latch each; 40 cells, 61 registers | 10,280 (10,282, each of 13 named); chains 950 to 951, one lockup latch each; 40 cells, 61 registers | met |
+| Own checks, views | every check passes, every twin fails; views in five modes | all pass, 14 of 14 views | **utilization and clock report fail**; every other check passes, 14 of 14 views | met in r43; missed in r44 |
 
-### Open after release 1.3
+### Open in release 1.4
 
-- A release run of both chips at one commit, 1d0cb4d or later, left to
-  itself on the machine: r41 and r42 have no verdict, and DRC and LVS did
-  not run on their databases.
-- `doorway_pa_d16`: the ECO must cover a delay cell that drives a long
-  wire (`hold14183`, 303.6 fF against 300 fF in r42); listed in
-  `signoff/pending`.
-- `doorway_pa_d16`: `res_ready` setup is 0.442 ns in r42, below its
-  release (0.514 ns in r35) and the 12-direction chip (0.895 ns in r41).
-- The own checks of r41 and r42 were still in the final-netlist
-  simulations when this was written, and are not recorded.
-- The hold of `tms` and `tdi` at the pins was not read apart from the
-  endpoints' worst paths, which all pass.
-- The open items of release 1.3 that this round does not touch stay open:
-  the derivative's middle bank row (`g_bank[3]` 0.207 ns in r42), the
-  bench time (72 s against 40 s), the JEP106 field and the top-layer
-  'tool:' rows.
+- `doorway_pa_d16` is not released at 50f0f70 (r44):
+  - `clk` register skew is 1.132 ns at the slow corner against 0.87 ns
+    (0.706 ns fast). The late registers are `g_bank[1]`'s lane operands
+    behind the lane's operand clock gate: the tree's balancing delay cell
+    ahead of the gate (0.73 ns), five levels of the gated tree, a leaf net
+    of 445 fF to four far registers, and the ECO's buffer at each slow
+    clock pin (0.26 ns) put `operand[35]` 0.9 ns after the mean. The trial
+    r42 had the same branch at 1.081 ns.
+  - Utilization is 54.003% against 53% +/- 1 point (r42: 53.99%).
+  - Release 1.3 (7228d0f, r35) stays its chip of record.
+- Sign-off's top-layer item stays under its 'tool:' rows: signoff 1.6d
+  counts the 45 bond-pad port pins on TopMetal2 (r43, r44), and
+  `make wire-layers` stands in.
+- `doorway_pa_d16`: `res_ready` setup is 0.438 ns (r44), below its
+  earlier releases (0.514 ns in r35) and the 12-direction chip (0.895 ns
+  in r43), because `res_clk` passes the boundary multiplexer.
+- The middle bank row misses the 0.3 ns aim before the ECO, which gives
+  it its margin: `g_bank[3]` 0.221 ns in r43 (0.434 ns after the ECO);
+  the derivative's `g_bank[3]` and `[5]` -0.094 and -0.360 ns in r44 (0.197
+  and 0.196 ns after the ECO).
+- The bench runs take 58 s (r43) and 78 s (r44), over the 40 s that
+  sign-off asks.
+- The IDCODE manufacturer field is open until the customer's JEP106 code
+  is entered.
+- SAMPLE's capture of live pins is not timed in the functional modes, where
+  `boundary_selected` is held at 0; the capture stages are timed in extest.
 
 ## Layout of the repository
 
@@ -405,7 +431,8 @@ boundary-scan order checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
 `make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine
-at 7151300 (20 minutes at f1a3c97, beside the release run r28).
+at 7151300, and 20 minutes at b71c016 beside the own checks of r43 and
+r44.
 
 | Command | Does |
 |---|---|
