@@ -119,6 +119,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# A gated tree with a register this far from its leaf has its leaves
+# regrouped, cut first at gaps this wide between its registers
+# (cts_post.tcl)
+export CTS_LEAF_FAR_UM = 300
+export CTS_LEAF_GAP_UM = 50
+
 # Repair runs in the hook, after the registers' tree is delayed behind
 # the macros' and the constraints are read again with the lockup latches
 export SKIP_CTS_REPAIR_TIMING   = 1

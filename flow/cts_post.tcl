@@ -247,6 +247,327 @@ while {[llength $nets]} {
 puts "cts_post: $delayed non-macro loads of the macro tree delayed by [$lead_cell getName]"
 
 # --------------------------------------------------------------------------
+# Leaves of the gated trees regrouped
+# --------------------------------------------------------------------------
+
+# The tree builder clusters no leaves on a net of a few dozen sinks: it
+# cuts the sinks' bounding box as an H-tree and hangs up to four sinks on
+# each branch point. A lane's registers lie in the channels on both sides
+# of a macro stack, so branch points fall on macros and are legalized
+# beside them, far from the sinks that they drive. In r44 the leaf of
+# g_bank[1]'s operand registers 24, 27 and 35 sat 780 um from them and
+# from its fourth register, 520 um away on the other side of the stack: a
+# 445 fF net with 0.49 ns of slew at the pins, and a buffer at each pin in
+# the ECO, which left those registers 0.9 ns after the clk register mean.
+# A gated tree with a register farther than CTS_LEAF_FAR_UM from its leaf
+# has its registers cut into as many groups as it has leaves, each cut
+# at the median across the group's wider side, and each leaf moves to the
+# centre of the nearest group and takes its registers. The long wires then
+# run between buffers, and each leaf drives its registers over a short net.
+proc clock_register {iterm} {
+  if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+    return 0
+  }
+  return [expr {[[$iterm getInst] findITerm RESET_B] ne "NULL"}]
+}
+
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set branch [[$inst findITerm X] getNet]
+        set registers 0
+        set buffers 0
+        foreach load [$branch getITerms] {
+          if {[clock_register $load]} {
+            incr registers
+          } elseif {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+            incr buffers
+          }
+        }
+        if {$registers > 0 && $buffers == 0} {
+          lappend leaves $inst
+        } else {
+          lappend nets $branch
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# A tree buffer drives a net; the tree builder's dummy loads drive none
+proc is_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm X] getNet] ne "NULL"}]
+}
+
+proc buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc leaf_count {inst} {
+  set net [[$inst findITerm X] getNet]
+  set children [buffer_loads $net]
+  if {[llength $children] == 0} {
+    return 1
+  }
+  set count 0
+  foreach child $children {
+    incr count [leaf_count $child]
+  }
+  return $count
+}
+
+proc centre {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# Points are {x y iterm}. A gap of CTS_LEAF_GAP_UM or more between
+# neighbouring registers along either side, such as a macro stack between
+# two channels, takes the cut, the widest first; else the points are cut in
+# proportion to the leaves. Each part keeps at most eight registers a
+# leaf, and a part may be empty.
+proc cut_points {points first second} {
+  set n [llength $points]
+  if {$n == 0} {
+    return [list {} {}]
+  }
+  set even [expr {round(double($n) * $first / ($first + $second))}]
+  set best {}
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis $points]
+    for {set k 0} {$k <= $n} {incr k} {
+      if {$k > 8 * $first || $n - $k > 8 * $second} {
+        continue
+      }
+      set gap 0
+      if {$k > 0 && $k < $n} {
+        set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+      }
+      if {$gap < $::leaf_gap} {
+        set gap 0
+      }
+      set score [list $gap [expr {-abs($k - $even)}]]
+      if {$best eq "" || [lindex $score 0] > [lindex $best 0 0] ||
+          ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])} {
+        set best [list $score [lrange $sorted 0 [expr {$k - 1}]] [lrange $sorted $k end]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cut_points: no cut of $n registers for $first and $second leaves"
+  }
+  return [lrange $best 1 2]
+}
+
+# Hands the points to the buffers on net, part by part down the tree
+proc hand_down {net points} {
+  set children [buffer_loads $net]
+  if {[llength $children] == 0} {
+    set ::leaf_groups($net) $points
+    return
+  }
+  if {[llength $children] == 1} {
+    hand_down [[[lindex $children 0] findITerm X] getNet] $points
+    return
+  }
+  set half [expr {[llength $children] / 2}]
+  set left  [lrange $children 0 [expr {$half - 1}]]
+  set right [lrange $children $half end]
+  set left_leaves 0
+  foreach child $left {
+    incr left_leaves [leaf_count $child]
+  }
+  set right_leaves 0
+  foreach child $right {
+    incr right_leaves [leaf_count $child]
+  }
+  lassign [cut_points $points $left_leaves $right_leaves] part_a part_b
+
+  # Each part to the side whose buffers lie nearer to it
+  set distance_same 0
+  set distance_swap 0
+  foreach {side part other} [list $left $part_a $part_b $right $part_b $part_a] {
+    if {[llength $part] == 0 || [llength $other] == 0} {
+      continue
+    }
+    lassign [centre $part] ax ay
+    lassign [centre $other] bx by
+    foreach child $side {
+      lassign [$child getLocation] x y
+      set distance_same [expr {$distance_same + abs($x - $ax) + abs($y - $ay)}]
+      set distance_swap [expr {$distance_swap + abs($x - $bx) + abs($y - $by)}]
+    }
+  }
+  if {$distance_swap < $distance_same && [llength $part_a] <= 8 * $right_leaves && [llength $part_b] <= 8 * $left_leaves} {
+    lassign [list $part_b $part_a] part_a part_b
+  }
+  foreach {side part} [list $left $part_a $right $part_b] {
+    if {[llength $side] == 1} {
+      hand_down [[[lindex $side 0] findITerm X] getNet] $part
+    } else {
+      hand_down_set $side $part
+    }
+  }
+}
+
+# A set of sibling buffers is split like a net's loads
+proc hand_down_set {buffers points} {
+  set half [expr {[llength $buffers] / 2}]
+  set left  [lrange $buffers 0 [expr {$half - 1}]]
+  set right [lrange $buffers $half end]
+  set left_leaves 0
+  foreach child $left {
+    incr left_leaves [leaf_count $child]
+  }
+  set right_leaves 0
+  foreach child $right {
+    incr right_leaves [leaf_count $child]
+  }
+  lassign [cut_points $points $left_leaves $right_leaves] part_a part_b
+  foreach {side part} [list $left $part_a $right $part_b] {
+    if {[llength $side] == 1} {
+      hand_down [[[lindex $side 0] findITerm X] getNet] $part
+    } else {
+      hand_down_set $side $part
+    }
+  }
+}
+
+set leaf_far [expr {round($::env(CTS_LEAF_FAR_UM) * [$block getDbUnitsPerMicron])}]
+set ::leaf_gap [expr {round($::env(CTS_LEAF_GAP_UM) * [$block getDbUnitsPerMicron])}]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set root [[$gate findITerm GCLK] getNet]
+  if {$root eq "NULL"} {
+    continue
+  }
+  set leaves [tree_leaves $root]
+  set points {}
+  set farthest 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[clock_register $iterm]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+        }
+      }
+    }
+  }
+  if {[llength $leaves] < 2 || $farthest <= $leaf_far} {
+    continue
+  }
+  array unset ::leaf_groups
+  hand_down $root $points
+
+  # The tree builder's dummy loads (a buffer or inverter that drives
+  # nothing) balanced the old leaves; they go
+  set dummies 0
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set drives 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set drives 1
+        }
+      }
+      if {!$drives} {
+        odb::dbInst_destroy $inst
+        incr dummies
+      }
+    }
+  }
+
+  set longest 0
+  set empty {}
+  foreach leaf $leaves {
+    set net [[$leaf findITerm X] getNet]
+    set group $::leaf_groups($net)
+    if {[llength $group] == 0} {
+      lappend empty $leaf
+      continue
+    }
+    lassign [centre $group] cx cy
+    foreach point $group {
+      set iterm [lindex $point 2]
+      if {[$iterm getNet] ne $net} {
+        # A held register (a boundary cell beside its pad) stays held; its
+        # clock pin moves between two leaves of the same tree
+        set register [$iterm getInst]
+        set held [$register isDoNotTouch]
+        $register setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $register setDoNotTouch $held
+      }
+      set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+      if {$distance > $longest} {
+        set longest $distance
+      }
+    }
+    $leaf setLocation $cx $cy
+    $leaf setPlacementStatus PLACED
+  }
+
+  # A leaf left without registers goes, with any buffer above it that then
+  # drives nothing
+  set removed 0
+  foreach leaf $empty {
+    set buffer $leaf
+    while {$buffer ne "NULL"} {
+      set output [[$buffer findITerm X] getNet]
+      if {[llength [$output getITerms]] != 1} {
+        error "cts_post: [$buffer getName] is to go but still drives [expr {[llength [$output getITerms]] - 1}] pins"
+      }
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+      set buffer NULL
+      if {$input ne $root && [llength [$input getITerms]] == 1} {
+        set buffer [tree_driver $input]
+      }
+    }
+  }
+  set emptied [llength $empty]
+  puts [format "cts_post: %s leaves regrouped, %d registers on %d of %d leaves (%d buffers and %d dummy loads removed), farthest register %.0f um from its leaf before, %.0f um from its group centre after" \
+    [$gate getName] [llength $points] [expr {[llength $leaves] - $emptied}] [llength $leaves] $removed $dummies \
+    [expr {double($farthest) / [$block getDbUnitsPerMicron]}] [expr {double($longest) / [$block getDbUnitsPerMicron]}]]
+}
+
+# --------------------------------------------------------------------------
 # Clock fanout
 # --------------------------------------------------------------------------
 
