@@ -478,6 +478,8 @@ line ends are hidden behind the accumulator's queue.
      - 1 (root entry write)
    * - each further previous run touched by the same run, merge included
      - 1
+   * - previous run matched by the run before it (its root is kept)
+     - 1
    * - run matching a label merged away in the last two lines
      - 2, and 2 more for each parent pointer followed (4 for a member whose
        parent is a root)
@@ -561,10 +563,11 @@ The camera cannot be stalled. The core needs, per line, the larger of the
 accumulator's work (2 cycles for each run that merges nothing, 3 for each
 merge) and the labeler's work (section 2.9). A line of W pixels with B pixel
 clocks of blanking gives the core 2.3 (W/2 + B) cycles. A line is supported
-when the FIFO never holds more than 32 entries, each entry counted from the
-pixel clock at which it is written and taken at the costs above. Runs that
-merge at one a pixel clock fill it after about 145 runs. A line of 1,024
-pixels with 512 single-pixel runs and no merges is supported.
+when the FIFO never holds more than 28 entries, each entry counted from the
+pixel clock at which it is written and taken at the costs above. The other 4
+of its 32 entries cover the delay of its full flag. Runs that merge at one a
+pixel clock fill it after about 145 runs. A line of 1,024 pixels with 512
+single-pixel runs and no merges is supported.
 
 When the capture unit finds the FIFO full, it drops the rest of the frame
 and writes a FRAME_END with the discard bit when the frame ends. The
