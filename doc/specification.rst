@@ -1198,6 +1198,18 @@ built by the flow's tree builder with leaves of at most 8 sinks, the
 library's fanout limit, and buffers at most 100 um apart. A clock net that
 still drives more than 8 pins afterwards is split into branches of 8.
 
+The builder clusters no leaves on a clock gate's tree of a few dozen
+registers: it cuts their bounding box as an H-tree and hangs up to four
+registers on each branch point. A lane's registers can lie in the channels
+on both sides of a macro stack, and branch points on the macros are then
+legalized beside them, far from their registers. A gated tree with a
+register more than 300 um from its leaf has its registers handed down the
+tree in parts, cut first at gaps of 50 um or more between registers and
+else in proportion to the leaves below each branch, with at most 8
+registers a leaf. Each leaf moves to the centre of its group; a leaf left
+without registers is removed with any buffer above it that then drives
+nothing, and the builder's dummy loads on the tree's leaves are removed.
+
 The builder gives the SRAM clock pins a short tree of their own from the
 ``clk`` pad, about 0.55 ns ahead of the register tree at the fast corner.
 A delay cell in front of the register tree's root, and of no other root on
