@@ -476,3 +476,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.51
      - r43_release_1_4.rst
+   * - r45 run of 9985d19, doorway_pa, from the clock tree on r43's placement
+     - 9985d19
+     - ECO GDS, whole sign-off, own checks
+     - 0.246
+     - 0
+     - 0.033 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.27
+     - r45_gated_leaves.rst
+   * - r46 run of 9985d19, doorway_pa_d16, from the clock tree on r44's placement; setup fails on one endpoint
+     - 9985d19
+     - ECO GDS, whole sign-off, own checks
+     - -0.100
+     - -0.100
+     - 0.029 fast
+     - 0
+     - not recorded (running at the records)
+     - not read
+     - r45_gated_leaves.rst

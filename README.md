@@ -16,19 +16,24 @@ derivative `doorway_pa_d16` with 13 SRAM macros (release 1.2 below).
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of release 1.4 (run r43 at
-50f0f70, after the timing ECO): seven 256x64 banks in the north, the
-labeler's macros south-centre and the histogram store south-east,
-registers coloured by unit, inside the pad ring.
+The picture is the database of record of run r45 (9985d19, after the
+timing ECO): seven 256x64 banks in the north, the labeler's macros
+south-centre and the histogram store south-east, registers coloured by
+unit, inside the pad ring.
 
 Neither chip is signed off, since only SIGNOFF PASS is: sign-off's
 top-layer item cannot judge a level whose ports are bond pads, and stays
 open under its 'tool:' row. Release 1.4 (50f0f70, run r43) is the
-12-direction chip of record, with SIGNOFF OPEN on that row alone. The
-derivative's release-1.4 run r44 gave the same verdict but fails two own
-checks (`clk` register skew and utilization), so release 1.3 (7228d0f,
-run r35) stays its chip of record. The sections below give each release
-in turn; the last one, release 1.4, is the present state.
+12-direction chip of record, with SIGNOFF OPEN on that row alone, and
+release 1.3 (7228d0f, run r35) the derivative's: the derivative's
+release-1.4 run r44 failed two own checks (`clk` register skew and
+utilization). 9985d19 regroups the leaves of the gated clock trees. Its
+runs r45 and r46, from the clock tree on, give the 12-direction chip
+SIGNOFF OPEN on the 'tool:' row alone with every own check passing, and
+the derivative a `clk` skew of 0.598 ns and 53.90% utilization, but
+SIGNOFF FAIL on one setup endpoint (-0.100 ns); neither is a release run.
+The sections below give each release in turn; the last one, "After
+release 1.4", is the present state.
 
 ## Release 1.1
 
@@ -391,6 +396,96 @@ sign-off's, on extracted parasitics, slow / typical / fast, in ns.
   the derivative's `g_bank[3]` and `[5]` -0.094 and -0.360 ns in r44 (0.197
   and 0.196 ns after the ECO).
 - The bench runs take 58 s (r43) and 78 s (r44), over the 40 s that
+  sign-off asks.
+- The IDCODE manufacturer field is open until the customer's JEP106 code
+  is entered.
+- SAMPLE's capture of live pins is not timed in the functional modes, where
+  `boundary_selected` is held at 0; the capture stages are timed in extest.
+
+## After release 1.4: the gated trees' leaves
+
+9985d19 changes the clock tree alone (`flow/cts_post.tcl`, specification
+section 9.5). The tree builder clusters no leaves on a clock gate's tree
+of a few dozen registers, and where a lane's registers lie on both sides
+of a macro stack its leaves were legalized far from them: in r44 the leaf
+of `g_bank[1]`'s operand registers 24, 27 and 35 sat 780 um from them,
+and `clk` register skew was 1.132 ns. A gated tree with a register more
+than 300 um from its leaf now has its registers handed down the tree in
+parts, cut first at gaps of 50 um or more, and each leaf moves to the
+centre of its group.
+
+The runs r45 (`doorway_pa`, `make signoff NUM_CORES=7`) and r46
+(`doorway_pa_d16`, `make signoff DIRECTIONS=16 NUM_CORES=8`) of 9985d19
+ran side by side, untouched, from the clock tree on, on copies of r43's
+and r44's build folders, whose synthesis, floorplan and placement
+9985d19 does not change (`runs/r45_gated_leaves.rst`). They are not
+release runs, since they did not begin from an empty build folder:
+
+- `doorway_pa` (r45): SIGNOFF OPEN with the top-layer 'tool:' row alone,
+  28 groups passed, DRC and LVS among them. Every own check passed and
+  every twin failed as it must, the three final-netlist simulations among
+  them (scan 524 s, BIST with each of the 11 macros stuck and named,
+  boundary scan 20 s).
+- `doorway_pa_d16` (r46): SIGNOFF FAIL on slack alone: the labeler's
+  `line_overflow_pulse` from `state_q[2]` misses setup by 0.100 ns at the
+  slow corner in func and bist. Every own check passed, `clk` register
+  skew (0.598 ns) and utilization (53.90%) among them, and so did the
+  three final-netlist simulations (scan 1,016 s beside sign-off, BIST with
+  each of the 13 macros stuck and named, boundary scan 65 s).
+
+Timing is sign-off's, on extracted parasitics, slow / typical / fast, in
+ns; the own checks are on the ECO's database.
+
+| Target | Specification | `doorway_pa` r45 (9985d19) | `doorway_pa_d16` r46 (9985d19) | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, or OPEN on the 'tool:' row | OPEN: routing's top-layer row alone; 28 groups passed | **FAIL**: slack, 91 of 93 items | met in r45; missed in r46 |
+| Setup, func and bist | 115 MHz at the slow corner | 0.246 / 3.084 / 3.786 (`u_projection.op_pmax[59]`) | **-0.100** / 3.064 / 3.764 (labeler `line_overflow_pulse`) | met in r45; missed in r46 |
+| Setup, shift and capture | 20 MHz test clock; chain inputs 8 ns before the rising edge | 2.734 / 4.481 / 5.426 (`tms`) | 2.892 / 4.536 / 5.448 (`tdi`) | met |
+| Setup, extest | 45% of the `tck` period at the pins | 1.473 / 1.565 / 1.656 (`clk` observe cell) | 2.168 / 1.968 / 1.907 | met |
+| Hold, every mode | 0.05 ns uncertainty | func, bist, shift, capture 0.266 / 0.121 / 0.033; extest 0.348 / 0.196 / 0.105 | 0.270 / 0.108 / 0.029; extest 0.332 / 0.192 / 0.110 | met |
+| Recovery, removal | closed | 0.805 and 0.149 | 1.186 and 0.062 | met |
+| `tdo`, board chain | valid 15 ns after the falling edge | slack 5.757 slow, 10.433 fast: the path takes 8.99 ns | 5.206 / 10.226: 9.54 ns | met |
+| `tdo` hold | not before the falling edge | 2.830 fast | 3.000 fast | met |
+| `tms`, `tdi` | 8 ns of setup; hold at the pins | setup 2.734 and 3.179 slow; hold 0.47 and 0.66 fast (own OpenSTA session on sign-off's database and fast SPEF, shift mode) | setup 2.969 and 2.892; hold 0.61 and 0.49 (the same) | met |
+| Observe cells of `clk` and `pix_clk` | timed in extest | 1.473 and 2.108 slow | 2.304 and 2.168 slow | met |
+| Ports (func) | camera, `res_ready`, results | camera 1.848 / 0.111; `res_ready` 0.900; results 6.293 / 0.109 | 1.829 / 0.112; 0.437; 6.612 / 0.102 | met; the derivative's `res_ready` below its earlier releases |
+| Loops after the ECO (`make loop-report`) | met at the slow corner; 0.3 ns before the ECO | `g_bank[0..5]` 1.098, 1.103, 1.332, 0.424, 0.742, 0.248, area 0.703, `eq_table` 1.582; before the ECO `g_bank[5]` 0.276 | `g_bank[0..7]` 1.295, 1.325, 1.472, 0.209, 0.961, 0.357, 1.153, 1.075, area 0.984, `eq_table` 2.509; before the ECO `g_bank[3]` -0.254, `[5]` -0.339 | met; the aim before the ECO missed by `g_bank[5]` (12) and `g_bank[3]`, `[5]` (16) |
+| `clk` register skew (own check) | at most 0.87 ns | 0.588 slow, 0.347 fast | 0.598 slow, 0.337 fast (r44: 1.132, 0.706) | met |
+| Utilization (own check) | 53% +/- 1 point | 53.79% | 53.90% (r44: 54.003%) | met |
+| IR drop, workload and BIST run | 1.6%; under 2% at 1.25 times | 0.60% at 101.5 mW; VDD 0.89%, VSS 1.01% at 142.6 mW | workload drop passed in sign-off, figure not read; BIST run VDD 0.99%, VSS 1.47% at 175.3 mW | met |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 72 s; 99.54 / 98.36%; 26 of 30, 18 of 20 | 94 s beside other runs; coverage passed; mutants still running at the records | met in r45; bench over 40 s |
+| DRC, LVS | clean | no marker counted (928 Pad.fR inside black boxes noted; extra rules not run); LVS 28 of 28 | still running at the records | met in r45; not recorded in r46 |
+| Own checks, views | every check passes, every twin fails; views in five modes | all pass, 14 of 14 views | all pass, 14 of 14 views | met |
+
+### Open after release 1.4
+
+- `doorway_pa_d16`'s setup miss in r46: `state_q[2]` to
+  `line_overflow_pulse`, -0.100 ns at the slow corner (r44: +0.088 ns).
+  Two weak gates into long nets take 1.54 ns of the path: an `o21ai_1`
+  into 68.5 fF and a `nor4_2` into 69.1 fF. The derivative's second ECO
+  round buffers a gate's net only from 80 fF, the 12-direction chip's from
+  50 fF. With 50 fF, the round's plan on r46's analysis buffers both
+  gates (r47, `runs/r45_gated_leaves.rst`); its route had not ended when
+  these records were written.
+- r46's mutants, DRC and LVS were still running when these records were
+  written and are not recorded.
+- Both chips at one commit in release runs from empty build folders.
+  Until then release 1.4 (50f0f70, r43) and release 1.3 (7228d0f, r35)
+  stay the chips of record.
+- Sign-off's top-layer item stays under its 'tool:' rows: signoff 1.6d
+  counts the 45 bond-pad port pins on TopMetal2 (r45, r46), and
+  `make wire-layers` stands in.
+- `doorway_pa_d16`: `res_ready` setup is 0.437 ns (r46), below its
+  earlier releases (0.514 ns in r35) and the 12-direction chip (0.900 ns
+  in r45), because `res_clk` passes the boundary multiplexer.
+- The middle bank row misses the 0.3 ns aim before the ECO, which gives
+  it its margin: `g_bank[5]` 0.276 ns in r45 (0.248 ns after the ECO);
+  the derivative's `g_bank[3]` and `[5]` -0.254 and -0.339 ns in r46
+  (0.209 and 0.357 ns after the ECO).
+- Fast hold is 0.033 ns (r45) and 0.029 ns (r46) at the statistics
+  unit's `capture_projection[283]` scan input, down from 0.082 ns in r43
+  and r44.
+- The bench runs take 72 s (r45) and 94 s (r46, beside other runs), over the 40 s that
   sign-off asks.
 - The IDCODE manufacturer field is open until the customer's JEP106 code
   is entered.
