@@ -167,11 +167,12 @@ ECO_LIMITS  = ECO_MACRO_SLEW=0.5 ECO_REGISTER_PF=0.27 ECO_FAR_UM=100 ECO_DRIVE_S
 # into 65 fF (1.24 ns) and a nand3_1 into 55 fF (0.64 ns), which the
 # second round had read at +0.19 ns after sizing cells and swapping pins on
 # nets that it then timed without their extraction (EST-0027). The
-# 12-direction chip's second round takes gates from 50 fF; the
-# derivative's keeps 80 fF, with which release 1.2 and the trial r32 were
-# judged.
+# second round of both chips takes gates from 50 fF: at 80 fF the
+# derivative's line_overflow_pulse missed by 0.100 ns in r46, behind an
+# o21ai_1 into 68.5 fF (0.70 ns) and a nor4_2 into 69.1 fF (0.84 ns),
+# which the plan at 50 fF buffers (r47).
 ECO_DRIVE_PF_1 = 0.1
-ECO_DRIVE_PF_2 = $(if $(filter 16,$(DIRECTIONS)),0.08,0.05)
+ECO_DRIVE_PF_2 = 0.05
 
 eco: $(ECO_GDS)
 

@@ -466,7 +466,8 @@ ns; the own checks are on the ECO's database.
   round buffers a gate's net only from 80 fF, the 12-direction chip's from
   50 fF. With 50 fF, the round's plan on r46's analysis buffers both
   gates (r47, `runs/r45_gated_leaves.rst`); its route had not ended when
-  these records were written.
+  these records were written. The Makefile now gives both chips' second
+  round 50 fF; no run has been made of it yet.
 - r46's mutants, DRC and LVS were still running when these records were
   written and are not recorded.
 - Both chips at one commit in release runs from empty build folders.
@@ -526,8 +527,8 @@ boundary-scan order checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
 `make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine
-at 7151300, and 20 minutes at b71c016 beside the own checks of r43 and
-r44.
+at 7151300, 20 minutes at b71c016 beside the own checks of r43 and r44,
+and 48 minutes at ad7de04 beside r46's sign-off and r47's route.
 
 | Command | Does |
 |---|---|
