@@ -329,7 +329,7 @@ The findings, their fixes and their cover are listed in this table.
        ``tdo`` valid 15 ns after the falling edge and ``tms`` and ``tdi``
        set up 8 ns before the rising edge, with 2 ns of board wire and
        skew (specification, section 7.3).
-     - sign-off timing in all five modes of each chip (r43, r44)
+     - sign-off timing in all five modes of each chip (r48, r49)
    * - B7
      - medium
      - Case analysis at the ``clk`` and ``pix_clk`` ports in ``extest``
@@ -340,4 +340,4 @@ The findings, their fixes and their cover are listed in this table.
        and the observe paths are timed like the other input pins. The
        capture and shift gates of every cell are held beside its pad
        (r37: the ``clk`` cell's gates 700 um away missed by 0.07 ns).
-     - sign-off timing in ``extest`` of each chip (r43, r44)
+     - sign-off timing in ``extest`` of each chip (r48, r49)

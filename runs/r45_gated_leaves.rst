@@ -224,6 +224,11 @@ camera inputs 1.848 / 0.111 ns (r45) and 1.829 / 0.112 ns (r46);
      - 0.984
      - 2.509
 
+The area bank's and ``eq_table``'s figures in the table's row for r45's
+flow database, 0.865 and 1.608 ns, are r43's. r48
+(``r48_release_1_5.rst``), whose flow stages and ECO plans repeat r45's,
+reads 0.826 and 1.711 ns there.
+
 6 Other figures
 ===============
 

@@ -496,3 +496,23 @@ says otherwise. Area is standard-cell area without fill.
      - not recorded (running at the records)
      - not read
      - r45_gated_leaves.rst
+   * - r48 release run of release 1.5, doorway_pa
+     - b83c07c
+     - ECO GDS, whole sign-off, own checks
+     - 0.246
+     - 0
+     - 0.033 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.27
+     - r48_release_1_5.rst
+   * - r49 release run of release 1.5, doorway_pa_d16
+     - b83c07c
+     - ECO GDS, whole sign-off, own checks
+     - 0.302
+     - 0
+     - 0.028 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.51
+     - r48_release_1_5.rst
