@@ -165,9 +165,8 @@ the bench under `signoff`, the flow through global placement,
 boundary-scan order checks. CI leaves out the
 derivative's coverage and mutants, the gate-level simulations of both
 chips and everything after global placement; `make signoff` and
-`make signoff DIRECTIONS=16` run them. CI took 14 minutes on this machine
-at 7151300, 20 minutes at b71c016 beside the own checks of r43 and r44,
-and 48 minutes at ad7de04 beside r46's sign-off and r47's route.
+`make signoff DIRECTIONS=16` run them. CI took 15 minutes on this machine
+at bceed67, with an empty HOME and nothing else running.
 
 | Command | Does |
 |---|---|
