@@ -8,8 +8,8 @@ r48 and r49, release 1.5 on both chips
 
 r48 (``make signoff NUM_CORES=7``) and r49 (``make signoff DIRECTIONS=16
 NUM_CORES=8``) are the release runs of b83c07c: clean clones beside the
-project's folder into empty build folders, side by side from 19:27,
-untouched. b83c07c holds the JTAG chain timing and the ``extest`` observe
+project's folder into empty build folders, side by side from 19:27.
+b83c07c holds the JTAG chain timing and the ``extest`` observe
 paths of release 1.4, the regrouped leaves of the gated clock trees
 (``r45_gated_leaves.rst``), and a second ECO round that buffers a gate's
 net from 50 fF on both chips. Both makes exited 0, r48 at 23:33 and r49

@@ -27,8 +27,8 @@ from r49.
 ## Status
 
 Release 1.5 is commit b83c07c for both chips. Its release runs, each a
-clean clone of b83c07c into an empty build folder, ran side by side,
-untouched (`runs/r48_release_1_5.rst`): r48 (`make signoff NUM_CORES=7`)
+clean clone of b83c07c into an empty build folder, ran side by side
+(`runs/r48_release_1_5.rst`): r48 (`make signoff NUM_CORES=7`)
 and r49 (`make signoff DIRECTIONS=16 NUM_CORES=8`). Both gave SIGNOFF OPEN
 with one item open, sign-off's top-layer row under its 'tool:' reason.
 Every other sign-off group passed, DRC and LVS among them, and so did
