@@ -229,11 +229,11 @@ $(ECO_ROUND_2)/eco_4_func.odb: $(ECO_ROUND_2)/analysis.done flow/eco_timing.tcl 
 	  ECO_ANALYSIS="$(ECO_ANALYSIS_2)" ECO_HOLD_SKIP="$(ECO_HOLD_SKIP)" $(ECO_LIMITS) ECO_DRIVE_PF=$(ECO_DRIVE_PF_2) \
 	  ECO_INPUT_DB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUTPUT_DB=$@
 
-$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl flow/antenna_diodes.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl flow/antenna_diodes.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_5_route \
 	  ECO_ROUTE_NETS=$(ECO_ROUND_2)/eco_nets.txt ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

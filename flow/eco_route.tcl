@@ -27,6 +27,15 @@ if {[info exists ::env(ECO_ROUTE_NETS)] && $::env(ECO_ROUTE_NETS) ne ""} {
   }
 }
 
+# A repair buffer can take an SRAM or pad pin off the net of its diode.
+# Such a pin gets a diode again, and its net is routed again.
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+foreach name [antenna_protect antenna_eco_] {
+  if {$only ne ""} {
+    dict set only $name 1
+  }
+}
+
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {

@@ -30,3 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     [$reset_pin getNet] setDoNotTouch 0
   }
 }
+
+# Diodes at the SRAM and pad pins (antenna_diodes.tcl)
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+antenna_protect antenna_pin_

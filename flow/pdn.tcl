@@ -30,11 +30,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 
 # The ring sits in the 27 um between the pads and the core, 5 um clear of
-# the pads, and takes the six VDD and six VSS pads directly.
+# the pads, and takes the six VDD and six VSS pads directly. Its lines are
+# 5 um apart, since TopMetal2 lines wider than 5 um need that space over a
+# run of more than 50 um (TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths {8.0 8.0} -spacings {4.0 4.0} -core_offsets {2.0 2.0} \
+  -widths {8.0 8.0} -spacings {5.0 5.0} -core_offsets {1.0 1.0} \
   -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins \
