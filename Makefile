@@ -402,6 +402,39 @@ wire-layers-fails:
 	  @tests/cases/routing/top_layer_metal4.args > $(OWN_LOG) 2>&1; \
 	  test $$? -eq 1 && grep -q 'WIRES FAIL' $(OWN_LOG)
 
+# Antenna ratios in the GDS, with the metal and gates inside the SRAMs and
+# pads. The kit's deck counts a driver that only a higher metal joins, so
+# the run-time copy counts a driver or diode only from the metal checked
+# so far. A ratio up to 220 against the deck's 200 may stand.
+ANTENNA_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR     = $(abspath $(BUILD))/antenna_gds
+ANTENNA_DECK    = $(ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-gds antenna-gds-fails antenna-deck
+
+antenna-deck:
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $(ANTENNA_RULES)/antenna.drc > $(ANTENNA_DECK)
+	! grep -q 'area(d) > 0.16 ? 1 : 0' $(ANTENNA_DECK)
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_DECK)
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DECK)
+
+antenna-gds: antenna-deck
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ECO_GDS) -rd topcell=$(CHIP) -rd threads=$(ANTENNA_THREADS) \
+	  -rd report=$(ANTENNA_DIR)/$(CHIP).lyrdb > $(ANTENNA_DIR)/$(CHIP).log 2>&1
+	openroad -python -exit flow/check_antenna_gds.py --rdb $(ANTENNA_DIR)/$(CHIP).lyrdb --db $(FINAL_DB)
+
+antenna-gds-fails: antenna-deck
+	klayout -b -r tests/cases/antenna/make_gates.py -rd output=$(ANTENNA_DIR)/gates.gds
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_DIR)/gates.gds -rd topcell=antenna_gates -rd threads=1 \
+	  -rd report=$(ANTENNA_DIR)/gates.lyrdb > $(ANTENNA_DIR)/gates.log 2>&1
+	python3 flow/check_antenna_gds.py --rdb $(ANTENNA_DIR)/gates.lyrdb > $(OWN_LOG) 2>&1; \
+	  test $$? -eq 1 && grep -q '^ANTENNA FAIL gate at (0.500, 0.500): 800 on Metal1' $(OWN_LOG) \
+	  && grep -q '^ANTENNA STANDS gate at (100.500, 0.500): 208 on Metal1' $(OWN_LOG) \
+	  && ! grep -q '(200.500, 0.500)' $(OWN_LOG)
+
 # Static drop of the all-macro BIST run at 1.25 times its power, against 2%
 ir-bist:
 	IR_DB=$(FINAL_DB) IR_SPEF=$(FINAL_SPEF) IR_DIR=$(abspath $(BUILD))/ir_bist \
@@ -726,7 +759,8 @@ OWN_CHECKS = check-chains check-chains-fails utilization utilization-fails \
              scan-sim scan-sim-fails bist-sim bist-sim-fails reset-check reset-check-fails \
              pinout pinout-fails chain-map chain-map-fails views-check views-check-fails \
              boundary-order boundary-order-fails boundary-clocks boundary-clocks-fails \
-             bsdl-check bsdl-check-fails boundary-sim boundary-sim-fails
+             bsdl-check bsdl-check-fails boundary-sim boundary-sim-fails \
+             antenna-gds antenna-gds-fails
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHAINS_DB=$(FINAL_DB) BOUNDARY_DB=$(FINAL_DB) \

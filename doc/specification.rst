@@ -1071,8 +1071,10 @@ The IO offset (140 um) holds the bond pads and the seal ring, and the corner
 cell and the pads are 180 um long. The south edge holds 36 pads of 80 um,
 and a 1 um filler separates each of the three pairs of supply pads that
 would otherwise abut. The core ring takes 27 um between the pads and the
-core: two rings of 8 um, 4 um apart and 2 um from the core, and 5 um of
-clearance to the pads. The core width is rounded down to the 0.48 um site
+core: two rings of 8 um, 5 um apart and 1 um from the core, and 5 um of
+clearance to the pads. TopMetal2 lines wider than 5 um need 5 um of space
+over a parallel run of more than 50 um (the kit's rule TM2.bR), which sets
+both the space between the rings and their clearance. The core width is rounded down to the 0.48 um site
 grid, the core height up to whole 3.78 um rows, and the core offset of
 347 um up to the row grid (347.76 um). A_cells is the cell area of the
 synthesized netlist with its scan flops, less the buffers that ABC leaves
@@ -1233,6 +1235,28 @@ its pad. The output pad rises more slowly than it falls, so a falling data
 bit could reach its pin ahead of the rising ``res_clk`` at the fast corner
 (section 8.5). The cells are excluded from later repair.
 
+9.6 Antenna diodes
+------------------
+
+The router's antenna check knows only the metal and gate area that a
+macro's LEF gives. An SRAM input's own wire inside the macro takes up to 41%
+of the kit's cumulative ratio of 200, and the pad views give no gate and no
+diffusion at all. Before global routing, every signal input of an SRAM or a
+pad gets an ``sg13g2_antennanp`` diode in the first free site in front of
+its pin, unless the net's driver has its output within 40 um of the pin,
+which is no farther than that first free site beyond the 20 um macro halo.
+Every gate that a pad drives gets a diode beside it. An SRAM output states
+its driver's diffusion in the LEF, so the router's check and repair count
+it. Only the diodes are legalized, so every other cell keeps its site.
+
+Each diode carries the name of the pin that it serves. The timing ECO adds
+a diode again wherever a repair buffer has moved a pin onto a net without
+its diode, and routes that net again.
+
+The finished GDS is checked with the kit's antenna rules over the metal
+and gates inside the macros, counting a driver or a diode only once the
+metal checked so far joins it. A cumulative ratio up to 220 may stand.
+
 10 Power
 ========
 
@@ -1254,7 +1278,7 @@ Metal5 only.
        joined to the Metal4 pins and to TopMetal1
    * - TopMetal1, TopMetal2
      - core grid, 4.0 um VDD and VSS straps at a 75.6 um pitch, and the core
-       ring, 8 um wide and 4 um apart, in the space between pads and core
+       ring, 8 um wide and 5 um apart, in the space between pads and core
 
 ``VDD!`` and ``VDDARRAY!`` of every macro are on ``VDD``. The Metal1 rails
 join the TopMetal1 straps through via stacks. The ring is fed from six VDD and six

@@ -505,6 +505,17 @@ runs them all after the sign-off command.
        stays under 2% of 1.08 V on ``VDD`` and on ``VSS``, fed from the six
        core supply pads of each.
      - only one pad of each rail as a source
+   * - ``antenna-gds``
+     - The kit's antenna deck, in a copy made at run time in which a
+       driver or a diode counts only once the metal checked so far joins
+       it, finds no gate of the GDS, inside the macros and pads too, whose
+       cumulative metal ratio exceeds 220 (the deck's limit is 200), and
+       no item of any other antenna rule. Each gate between 200 and 220 is
+       listed with the instance that holds it. The run takes about half
+       an hour.
+     - three gates drawn by ``tests/cases/antenna/make_gates.py``: one at
+       ratio 800 must fail, one at 208 must stand, and one drained by a
+       diode must not be listed
 
 4.1 Scan shift and capture simulation
 -------------------------------------
