@@ -233,9 +233,15 @@ $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_func.odb flow/eco_route.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl flow/antenna_diodes.tcl
+$(ECO_RESULTS)/eco_5_route.odb: $(ECO_ROUND_2)/eco_4_func.odb flow/eco_route.tcl flow/antenna_diodes.tcl
 	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_5_route \
 	  ECO_ROUTE_NETS=$(ECO_ROUND_2)/eco_nets.txt ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
+
+# A gate that the route's antenna rounds leave over the limit moves, with a
+# diode of its own, into the nearest gap that holds both (eco_antenna.tcl)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_5_route.odb flow/eco_antenna.tcl
+	$(ECO_FLOW) ECO_WORK=$(ECO_ROUND_2) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_6_antenna \
+	  ECO_INPUT_DB=$< ECO_OUTPUT_DB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(FLOW_RESULTS)/scan_chains.csv $(ECO_RESULTS)/scan_chains.csv
@@ -431,8 +437,8 @@ antenna-gds-fails: antenna-deck
 	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_DIR)/gates.gds -rd topcell=antenna_gates -rd threads=1 \
 	  -rd report=$(ANTENNA_DIR)/gates.lyrdb > $(ANTENNA_DIR)/gates.log 2>&1
 	python3 flow/check_antenna_gds.py --rdb $(ANTENNA_DIR)/gates.lyrdb > $(OWN_LOG) 2>&1; \
-	  test $$? -eq 1 && grep -q '^ANTENNA FAIL gate at (0.500, 0.500): 800 on Metal1' $(OWN_LOG) \
-	  && grep -q '^ANTENNA STANDS gate at (100.500, 0.500): 208 on Metal1' $(OWN_LOG) \
+	  test $$? -eq 1 && grep -q '^ANTENNA FAIL gate at (0.500, 0.500): 800.0 on Metal1' $(OWN_LOG) \
+	  && grep -q '^ANTENNA STANDS gate at (100.500, 0.500): 208.1 on Metal1' $(OWN_LOG) \
 	  && ! grep -q '(200.500, 0.500)' $(OWN_LOG)
 
 # Static drop of the all-macro BIST run at 1.25 times its power, against 2%

@@ -143,7 +143,7 @@ def main():
             failed += 1
         else:
             standing += 1
-        print("ANTENNA %s gate at (%.3f, %.3f)%s: %.0f on %s, worst %.0f, against %.0f"
+        print("ANTENNA %s gate at (%.3f, %.3f)%s: %.1f on %s, worst %.1f, against %.0f"
               % (verdict, x, y, name(x, y), entry["ratio"], entry["layer"], entry["worst"], entry["limit"]))
     for category, (x, y), values in others:
         failed += 1
