@@ -516,3 +516,23 @@ says otherwise. Area is standard-cell area without fill.
      - 0 (928 Pad.fR noted); extra rules not run
      - 1.51
      - r48_release_1_5.rst
+   * - r50 antenna diodes and ring spacing, doorway_pa, then a0d5003's ECO stage
+     - 7aafc86, a0d5003
+     - ECO GDS, whole sign-off, own checks
+     - 0.340
+     - 0
+     - 0.074 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.28
+     - r50_antenna_diodes.rst
+   * - r51 antenna diodes and ring spacing, doorway_pa_d16
+     - 7aafc86
+     - ECO GDS, sign-off in two parts, own checks
+     - 0.305
+     - 0
+     - 0.081 fast
+     - 0
+     - 0 (928 Pad.fR noted); extra rules not run
+     - 1.52
+     - r50_antenna_diodes.rst

@@ -18,24 +18,31 @@ build folder (`build/d16/`) and views, all named `doorway_pa_d16`.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the database of record of run r48 (b83c07c, after the
-timing ECO): seven 256x64 banks in the north, the labeler's macros
+The picture is r50's database after the timing ECO and its antenna stage
+(a0d5003): seven 256x64 banks in the north, the labeler's macros
 south-centre and the histogram store south-east, registers coloured by
-unit, inside the pad ring. `runs/layout_final_d16.png` is the derivative's,
-from r49.
+unit, inside the pad ring. `runs/layout_final_d16.png` is the
+derivative's, from r51.
 
 ## Status
 
-Release 1.5 is commit b83c07c for both chips. Its release runs, each a
-clean clone of b83c07c into an empty build folder, ran side by side
-(`runs/r48_release_1_5.rst`): r48 (`make signoff NUM_CORES=7`)
-and r49 (`make signoff DIRECTIONS=16 NUM_CORES=8`). Both gave SIGNOFF OPEN
-with one item open, sign-off's top-layer row under its 'tool:' reason.
-Every other sign-off group passed, DRC and LVS among them, and so did
-every own check and the three simulations of the final netlist: scan
-shift and capture through every chain, BIST clean and with each macro
-stuck in turn and named, and the boundary-scan simulation driven from the
-BSDL alone.
+Release 1.5 is commit b83c07c for both chips, and its release runs r48
+and r49 (`runs/r48_release_1_5.rst`) gave SIGNOFF OPEN on the top-layer
+'tool:' row alone. Its GDS has faults that sign-off does not show, listed
+under "Known issues" below: SRAM input nets over the antenna limit once
+the metal inside the SRAM is counted, and the TopMetal2 ring lines 4 um
+apart where the kit's rule TM2.bR asks for 5 um.
+
+Commit a0d5003 removes both (section "Antenna diodes and the TopMetal2
+ring" below, `runs/r50_antenna_diodes.rst`): a diode in front of every
+SRAM and pad input, and ring lines 5 um apart. Its runs r50 (`doorway_pa`)
+and r51 (`doorway_pa_d16`) show no TM2.bR pair and no SRAM or pad input
+over the limit in either GDS, but the diodes take both chips over the
+utilization band (54.06% and 54.12% against 53% +/- 1 point), which
+`signoff/pending` lists. After a0d5003's ECO stage, r50's sign-off gave
+SIGNOFF OPEN on the top-layer 'tool:' row alone, as release 1.5 did.
+r51's sign-off ran in two parts, since its process was killed for memory,
+and every group that ran in them passed but the top-layer row.
 
 **Neither chip is signed off**, since only SIGNOFF PASS is. The top-layer
 item counts port pins with the nets, and at this level the 45 signal ports
@@ -50,9 +57,53 @@ skew (specification, section 7.3). In `extest` the `clk` and `pix_clk`
 trees are held at 0 behind the taps of their observe cells, so those cells
 are timed like every other input pin.
 
+## Known issues
+
+These break the kit's rules in release 1.5's GDS although sign-off passes
+them. Each is named as the GDS check names it.
+
+| Item | Release 1.5 (r48, r49) | a0d5003 (r50, r51) |
+|---|---|---|
+| `doorway_pa:antenna` (stricter antenna deck, `make antenna-gds`) | three `A_BIST_ADDR` nets of `g_bank[0]`'s SRAM at 232 to 268 against 200 on Metal4 (r48); r49 not read | no gate over 200 (r50 after the ECO stage) |
+| `doorway_pa_d16:antenna` (the same) | not read | no gate over 220; two gates of `hold11684` stand at 203.2 (r51) |
+| `doorway_pa:drc:rule/TM2.bR` | 2, at (1761.36, 335.76) and (1761.36, 1796.16): the ring lines 4 um apart (r48) | 0 (r50) |
+| `doorway_pa_d16:drc:rule/TM2.bR` | the same ring, not read | 0 (r51) |
+
+The kit's own TopMetal2 table does not report TM2.bR on this layout, so
+the figures come from a KLayout space check by hand, given in the run
+record.
+
+## Antenna diodes and the TopMetal2 ring
+
+a0d5003 puts a diode in front of every SRAM and pad input whose driver is
+more than 40 um away and beside every gate that a pad drives, before
+global routing (`flow/antenna_diodes.tcl`, specification section 9.6).
+The timing ECO adds one again where a repair buffer takes a pin off its
+diode's net, and a last ECO stage moves any gate that the router's antenna
+rounds leave over the limit into a gap beside a diode of its own
+(`flow/eco_antenna.tcl`). The ring lines are 5 um apart and 1 um from the
+core. r50 and r51 are clean clones of 7aafc86 (the diodes and the ring)
+into empty build folders; r50's database then went through a0d5003's ECO
+stage, GDS, views, sign-off and own checks again, since at 7aafc86 it
+failed sign-off's antenna check on one net (`runs/r50_antenna_diodes.rst`).
+
+| Figure | `doorway_pa`, r50 | `doorway_pa_d16`, r51 (7aafc86) |
+|---|---|---|
+| Sign-off | after the ECO stage: SIGNOFF OPEN, the top-layer 'tool:' row alone; 28 groups passed, antenna among them (at 7aafc86: FAIL on one antenna net) | in two parts: 24 groups ended before the process was killed for memory (23 passed, antenna among them; routing open on the 'tool:' row), and drc, ir, mutants and lvs then passed with `--only`; goals not judged |
+| Setup, func and bist (slow / typ / fast) | 0.340 / 3.084 / 3.786 | 0.305 / 3.065 / 3.767 |
+| Hold, func to capture | 0.307 / 0.177 / 0.074 | 0.285 / 0.164 / 0.081 |
+| Setup, shift and capture | 2.138 / 4.130 / 5.206 | 2.807 / 4.496 / 5.430 |
+| Extest setup / hold | 1.515 / 1.605 / 1.693; 0.329 / 0.186 / 0.099 | 2.198 / 1.993 / 1.932; 0.329 / 0.189 / 0.109 |
+| `tdo` slack, slow / fast | 5.405 / 10.278 | 5.107 / 10.135 |
+| Stricter antenna deck on the GDS (`make antenna-gds`) | pass: no gate over 200 (at 7aafc86: `fanout5129` at 469.9) | pass: no gate over 220, two at 203.2 stand |
+| TM2.bR pairs (by hand, run record) | 0 | 0 |
+| Antenna cells | 2,018, 10,984 um2 | 2,295, 12,492 um2 |
+| Utilization (own check) | 54.06%: over 53% +/- 1 point | 54.12%: over 53% +/- 1 point |
+| Own checks | every own check and twin passed but utilization: scan shift and capture (770 s), BIST clean and each of the 11 macros stuck and named, boundary-scan simulation from the BSDL (25 s), reset check, views 14 of 14; `clk` skew 0.589 slow, 0.353 fast; BIST-run IR VDD 0.87%, VSS 0.98% at 143.1 mW | every own check and twin passed but utilization: scan shift and capture (755 s), BIST clean and each of the 13 macros stuck and named, boundary-scan simulation from the BSDL (26 s), reset check, views 14 of 14; `clk` skew 0.574 slow, 0.357 fast; BIST-run IR VDD 0.99%, VSS 1.47% at 175.8 mW |
+
 ## Targets and results
 
-The table gives both release runs against the targets. Timing is
+The table gives release 1.5's runs against the targets. Timing is
 sign-off's, on extracted parasitics with 5% OCV, slow / typical / fast in
 ns, unless the row names another source; the own checks ran on the same
 database of record (the timing ECO's).
@@ -96,6 +147,14 @@ database of record (the timing ECO's).
 
 ## Open
 
+- Utilization is 54.06% (r50) and 54.12% (r51) against 53% +/- 1 point,
+  since the antenna diodes take 0.27 and 0.26 points of a core held to
+  the released outline (`signoff/pending`).
+- r51's sign-off ran in two parts after its process was killed for memory,
+  and its goals were not judged there. Neither chip has had a release run
+  from an empty build folder at a0d5003.
+- TM2.bR is measured by hand: the kit's rule reports nothing on this
+  layout in this KLayout, and sign-off runs no recommended rule.
 - Sign-off's top-layer item stays open under its 'tool:' rows (signoff
   1.6d, r48 and r49), so neither chip has SIGNOFF PASS.
 - `doorway_pa_d16`'s `res_ready` setup is 0.437 ns (r49), below its
@@ -175,12 +234,13 @@ at bceed67, with an empty HOME and nothing else running.
 | `make gpl` | synthesis, pad ring, floorplan, power grid, global placement and scan stitching |
 | `make place` | the flow through detailed placement |
 | `make cts` | clock tree (`flow/cts_post.tcl`) and hold repair one corner and one mode at a time |
-| `make final` | global and detailed routing, antenna repair, fill cells and the flow's GDS |
+| `make final` | diodes at every SRAM and pad input and at the gates that pads drive (`flow/antenna_diodes.tcl`), global and detailed routing, antenna repair, fill cells and the flow's GDS |
 | `make gds` | seal ring and density fill (`flow/gds_finish.py`) into `build/doorway_pa/base/doorway_pa.gds` |
-| `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then a repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`); a second round of the same scripts on that route's own extraction and its route, into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
+| `make eco` | one extraction of the routed chip, timed in every test mode and corner for hold and clock-pin slew (`flow/eco_session.tcl`, `flow/eco_analyse.tcl`), then a repair round in func at the slow corner (`flow/eco_timing.tcl`: delay on hold paths, buffers on long nets and at slow clock pins, sizing) and a new detailed route (`flow/eco_route.tcl`); a second round of the same scripts on that route's own extraction and its route, then a move of any gate still over the antenna limit into a gap beside a diode of its own (`flow/eco_antenna.tcl`), into `build/doorway_pa/eco/doorway_pa.gds`: the database of record, which `signoff run signoff/doorway_pa.toml` judges by default (`-D variant=base` judges the flow's own) |
 | `make views` | the hand-off views of the database of record in `build/views/` (section below) |
 | `make views-check` | reads every view once with a tool that uses it; `make views-check-fails` must reject a missing LEF, a cut SPEF, an undefined cell and a timing model without the results port's arcs |
 | `make loop-report` | slack of the one-cycle macro loops at the slow corner, enables and addresses included, on the database of record and the views' SPEF; `loop-report-place`, `loop-report-tree` and `loop-report-flow` give the same on the legal placement, after the clock tree and on the flow's routed database before the ECO |
+| `make antenna-gds` | the kit's antenna deck on the database of record's GDS, in a copy made at run time that counts a driver or diode only once the metal checked so far joins it, so the metal and gates inside the SRAMs and pads are judged; a ratio up to 220 against 200 may stand (about half an hour); `make antenna-gds-fails` must fail on a gate drawn at ratio 800 |
 | `make own-checks` | the project's own checks of the final layout and netlist, each with its must-fail twin |
 | `make signoff` | everything above from a clean checkout, through `make eco` and `make views`, the whole `signoff run --record` on the ECO's database, then the own checks on the same database |
 | `make chain-map` | regenerates `doc/chain_map.rst` (every chain's full register order) from the chain map of the database of record |
